@@ -362,9 +362,9 @@ A reset of one domain alone has the following effects.
 
 * ``rst_n`` ends every operation, parked packet and beat in flight, and
   clears the error registers. ``hN_ready`` and ``res_valid`` fall at the
-  fourth rising edge of ``clk`` after ``rst_n`` falls at the latest, and stay
+  fifth rising edge of ``clk`` after ``rst_n`` falls at the latest, and stay
   0 until the core has left reset. No beat is transferred while they are 0.
-  Core register accesses end with ``apb_slverr`` from the second rising edge
+  Core register accesses end with ``apb_slverr`` from the fourth rising edge
   of ``pclk`` after ``rst_n`` falls until ``STATUS`` bit 0 clears, and a core
   access that is waiting then ends the same way with no effect.
   ``hN_ready`` rises at most 24 cycles after ``rst_n`` rises.
