@@ -1,0 +1,156 @@
+// ============================================================================
+// rce_crossbar.sv      Issue registers and slice output registers
+// ============================================================================
+
+module rce_crossbar
+  import rce_pkg::*;
+(
+  input  logic                            clk,
+  input  logic                            rst_n,
+  input  logic                            scan_en,
+
+  // Port beats granted this cycle
+  input  logic [PORTS-1:0]                port_grant,
+  input  logic [PORTS-1:0][1:0]           port_slice,
+  input  logic [PORTS-1:0][CMD_PULL-1:0]  port_body,
+
+  // Replay beat granted this cycle, data from the park RAM next cycle
+  input  logic                            replay_grant,
+  input  logic [1:0]                      replay_slice,
+  input  logic [CMD_PULL-1:DATA_W]        replay_fields,
+  input  logic [DATA_W-1:0]               replay_data,
+
+  // Pulls decided this cycle
+  input  logic [SLICES-1:0]               pull_valid,
+  input  logic [ENTRY_W-1:0]              pull_entry,
+  input  logic [SLOT_W-1:0]               pull_slot,
+
+  output logic [SLICES-1:0]               out_valid,
+  output logic [SLICES-1:0][CMD_W-1:0]    out_cmd
+);
+
+  // ==========================================================================
+  // Issue registers
+  // ==========================================================================
+  logic [PORTS-1:0]               issue_valid_q;
+  logic [PORTS-1:0][1:0]          issue_slice_q;
+  logic [PORTS-1:0][CMD_PULL-1:0] issue_body_q;
+  logic [PORTS-1:0]               issue_clk;
+
+  for (genvar p = 0; p < PORTS; p++) begin : g_issue
+    rce_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (port_grant[p]),
+      .test_enable (scan_en),
+      .gated_clk   (issue_clk[p])
+    );
+
+    logic [CMD_PULL-1:0] body_q;
+
+    always_ff @(posedge issue_clk[p]) begin
+      body_q <= port_body[p];
+    end
+
+    assign issue_body_q[p] = body_q;
+  end
+
+  logic                replay_valid_q;
+  logic [1:0]          replay_slice_q;
+  logic [CMD_PULL-1:0] replay_body_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      issue_valid_q  <= '0;
+      issue_slice_q  <= '0;
+      replay_valid_q <= 1'b0;
+      replay_slice_q <= '0;
+    end else begin
+      issue_valid_q  <= port_grant;
+      issue_slice_q  <= port_slice;
+      replay_valid_q <= replay_grant;
+      replay_slice_q <= replay_slice;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (replay_grant) begin
+      replay_body_q[CMD_PULL-1:DATA_W] <= replay_fields;
+    end
+  end
+
+  assign replay_body_q[DATA_W-1:0] = replay_data;
+
+  // ==========================================================================
+  // Output registers
+  // ==========================================================================
+  logic [SLICES-1:0]               load;
+  logic [SLICES-1:0][CMD_PULL-1:0] body;
+  logic [SLICES-1:0]               out_clk;
+  logic [SLICES-1:0][CMD_PULL-1:0] out_body_q;
+  logic [SLICES-1:0]               out_pull_q;
+  logic [SLICES-1:0][ENTRY_W-1:0]  out_pull_entry_q;
+  logic [SLICES-1:0][SLOT_W-1:0]   out_pull_slot_q;
+
+  always_comb begin
+    for (int s = 0; s < SLICES; s++) begin
+      load[s] = replay_valid_q && replay_slice_q == 2'(s);
+      body[s] = load[s] ? replay_body_q : '0;
+      for (int p = 0; p < PORTS; p++) begin
+        if (issue_valid_q[p] && issue_slice_q[p] == 2'(s)) begin
+          load[s] = 1'b1;
+          body[s] = body[s] | issue_body_q[p];
+        end
+      end
+    end
+  end
+
+  for (genvar s = 0; s < SLICES; s++) begin : g_out
+    rce_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (load[s]),
+      .test_enable (scan_en),
+      .gated_clk   (out_clk[s])
+    );
+
+    logic [CMD_PULL-1:0] body_q;
+
+    always_ff @(posedge out_clk[s]) begin
+      body_q <= body[s];
+    end
+
+    assign out_body_q[s] = body_q;
+
+    assign out_cmd[s] = {out_pull_slot_q[s], out_pull_entry_q[s], out_pull_q[s], out_body_q[s]};
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      out_valid        <= '0;
+      out_pull_q       <= '0;
+      out_pull_entry_q <= '0;
+      out_pull_slot_q  <= '0;
+    end else begin
+      out_valid  <= load;
+      out_pull_q <= pull_valid;
+      for (int s = 0; s < SLICES; s++) begin
+        out_pull_entry_q[s] <= pull_valid[s] ? pull_entry : '0;
+        out_pull_slot_q[s]  <= pull_valid[s] ? pull_slot : '0;
+      end
+    end
+  end
+
+`ifndef SYNTHESIS
+  // One source per slice and cycle
+  for (genvar s = 0; s < SLICES; s++) begin : g_check
+    logic [2:0] sources;
+    always_comb begin
+      sources = {2'b0, replay_valid_q && replay_slice_q == 2'(s)};
+      for (int p = 0; p < PORTS; p++) begin
+        sources = sources + {2'b0, issue_valid_q[p] && issue_slice_q[p] == 2'(s)};
+      end
+    end
+    assert_one_source : assert property (@(posedge clk) disable iff (!rst_n) sources <= 3'd1);
+  end
+`endif
+
+endmodule

@@ -1,0 +1,317 @@
+// ============================================================================
+// rce_drain.sv         Completion order, pulls, result queue and port
+// ============================================================================
+
+module rce_drain
+  import rce_pkg::*;
+#(
+  parameter int COMPLETIONS = 5
+) (
+  input  logic                               clk,
+  input  logic                               rst_n,
+  input  logic                               scan_en,
+  input  logic                               port_open,
+
+  // Completed operations
+  input  logic [COMPLETIONS-1:0]             complete_valid,
+  input  logic [COMPLETIONS-1:0][OP_W-1:0]   complete_op,
+  input  logic [OPS-1:0]                     op_failed,
+  input  logic [OPS-1:0][LINE_W-1:0]         op_lines,
+  input  logic [OPS-1:0]                     op_fp,
+
+  // Jobs
+  output logic [OP_W-1:0]                    job_find_op,
+  input  logic                               job_find_hit,
+  input  logic [1:0]                         job_find_id,
+  input  logic                               job_find_ready,
+  output logic                               job_free_valid,
+  output logic [1:0]                         job_free_id,
+
+  // Pulls into the output registers
+  output logic [SLICES-1:0]                  pull_valid,
+  output logic [ENTRY_W-1:0]                 pull_entry,
+  output logic [SLOT_W-1:0]                  pull_slot,
+
+  // Drain bundles
+  input  logic                               west_drain_valid,
+  input  logic [DRAIN_W-1:0]                 west_drain,
+  input  logic                               east_drain_valid,
+  input  logic [DRAIN_W-1:0]                 east_drain,
+
+  // Result port
+  output logic                               res_valid,
+  input  logic                               res_ready,
+  output logic [DATA_W-1:0]                  res_data,
+  output logic [DESC_W-1:0]                  res_desc,
+
+  output logic                               done_valid,
+  output logic [OP_W-1:0]                    done_op
+);
+
+  // ==========================================================================
+  // Completion order
+  // ==========================================================================
+  // Every operation is in here at most once, so OPS entries never overflow.
+  logic [OPS-1:0][OP_W-1:0] order_q;
+  logic [OP_W-1:0]          order_write_q;
+  logic [OP_W-1:0]          order_read_q;
+  logic [OP_W:0]            order_count_q;
+  logic [OP_W:0]            push_count;
+  logic [COMPLETIONS-1:0][OP_W-1:0] push_slot;
+  logic                     order_pop;
+
+  // Completions are registered once more before they are pushed
+  logic [COMPLETIONS-1:0]           push_valid_q;
+  logic [COMPLETIONS-1:0][OP_W-1:0] push_op_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      push_valid_q <= '0;
+    end else begin
+      push_valid_q <= complete_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    push_op_q <= complete_op;
+  end
+
+  always_comb begin
+    push_count = '0;
+    for (int k = 0; k < COMPLETIONS; k++) begin
+      push_slot[k] = order_write_q + push_count[OP_W-1:0];
+      push_count   = push_count + {{OP_W{1'b0}}, push_valid_q[k]};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      order_write_q <= '0;
+      order_read_q  <= '0;
+      order_count_q <= '0;
+    end else begin
+      order_write_q <= order_write_q + push_count[OP_W-1:0];
+      order_read_q  <= order_read_q + {{(OP_W-1){1'b0}}, order_pop};
+      order_count_q <= order_count_q + push_count - {{OP_W{1'b0}}, order_pop};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int k = 0; k < COMPLETIONS; k++) begin
+      if (push_valid_q[k]) begin
+        order_q[push_slot[k]] <= push_op_q[k];
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Line walk of the oldest operation
+  // ==========================================================================
+  logic              head_valid;
+  logic [OP_W-1:0]   head_op;
+  logic              head_failed;
+  logic [LINE_W-1:0] head_lines;
+  logic [LINE_W-1:0] line_q;
+  logic              head_last;
+  logic [1:0]        line_slice;
+  logic              line_outer;
+
+  assign head_valid  = order_count_q != '0;
+  assign head_op     = order_q[order_read_q];
+  assign head_failed = op_failed[head_op];
+  assign head_lines  = op_lines[head_op];
+  assign head_last   = line_q == head_lines;
+  assign line_slice  = head_op[1:0] + line_q[1:0];
+  assign line_outer  = line_slice == 2'd0 || line_slice == 2'd3;
+  assign job_find_op = head_op;
+
+  // Drain lines come back to the input register four cycles after the pull
+  // decision from slices 1 and 2 and six cycles after it from slices 0 and 3.
+  // One line returns per cycle on both sides together, so that the two
+  // bundles share one input register.
+  localparam int RETURN_INNER = 4;
+  localparam int RETURN_OUTER = 6;
+
+  logic [RETURN_OUTER:0] return_busy_q;
+  logic                  return_free;
+
+  assign return_free = line_outer ? !return_busy_q[RETURN_OUTER] : !return_busy_q[RETURN_INNER];
+
+  logic [SLOT_W:0]   slot_count_q;
+  logic [SLOT_W-1:0] slot_tail_q;
+  logic              slot_room;
+  logic              emit_zero;
+  logic              emit_pull;
+  logic              emit;
+
+  assign slot_room = slot_count_q < (SLOT_W+1)'(RESULT_QUEUE);
+  assign emit_zero = head_valid && head_failed && slot_room;
+  assign emit_pull = head_valid && !head_failed && job_find_hit && job_find_ready
+                  && slot_room && return_free;
+  assign emit      = emit_zero || emit_pull;
+  assign order_pop = emit && head_last;
+
+  assign job_free_valid = order_pop && job_find_hit;
+  assign job_free_id    = job_find_id;
+
+  always_comb begin
+    pull_valid             = '0;
+    pull_valid[line_slice] = emit_pull;
+  end
+  assign pull_entry = {line_q[2], job_find_id};
+  assign pull_slot  = slot_tail_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      line_q        <= '0;
+      return_busy_q <= '0;
+    end else begin
+      if (order_pop) begin
+        line_q <= '0;
+      end else if (emit) begin
+        line_q <= line_q + 1'b1;
+      end
+      return_busy_q <= return_busy_q >> 1;
+      if (emit_pull) begin
+        if (line_outer) begin
+          return_busy_q[RETURN_OUTER-1] <= 1'b1;
+        end else begin
+          return_busy_q[RETURN_INNER-1] <= 1'b1;
+        end
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Drain input register
+  // ==========================================================================
+  logic               drain_valid_q;
+  logic [DRAIN_W-1:0] drain_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      drain_valid_q <= 1'b0;
+    end else begin
+      drain_valid_q <= west_drain_valid || east_drain_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (west_drain_valid || east_drain_valid) begin
+      drain_q <= west_drain_valid ? west_drain : east_drain;
+    end
+  end
+
+  // ==========================================================================
+  // Result queue
+  // ==========================================================================
+  localparam int DESC_FIELDS = OP_W + LINE_W + 1 + 2 + 1;
+
+  logic [RESULT_QUEUE-1:0]                   slot_filled_q;
+  logic [RESULT_QUEUE-1:0]                   slot_zero_q;
+  logic [RESULT_QUEUE-1:0][DESC_FIELDS-1:0]  slot_desc_q;
+  logic [RESULT_QUEUE-1:0][DATA_W-1:0]       slot_data_q;
+  logic [RESULT_QUEUE-1:0]                   slot_clk;
+  logic [RESULT_QUEUE-1:0]                   slot_write;
+  logic [SLOT_W-1:0]                         slot_head_q;
+  logic                                      res_load;
+  logic                                      res_transfer;
+
+  for (genvar k = 0; k < RESULT_QUEUE; k++) begin : g_slot
+    assign slot_write[k] = drain_valid_q && drain_q[DRAIN_SLOT_LO +: SLOT_W] == SLOT_W'(k);
+
+    rce_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (slot_write[k]),
+      .test_enable (scan_en),
+      .gated_clk   (slot_clk[k])
+    );
+
+    logic [DATA_W-1:0] data_q;
+
+    always_ff @(posedge slot_clk[k]) begin
+      data_q <= drain_q[DATA_W-1:0];
+    end
+
+    assign slot_data_q[k] = data_q;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      slot_filled_q <= '0;
+      slot_zero_q   <= '0;
+      slot_desc_q   <= '0;
+      slot_tail_q   <= '0;
+      slot_head_q   <= '0;
+      slot_count_q  <= '0;
+    end else begin
+      for (int k = 0; k < RESULT_QUEUE; k++) begin
+        if (slot_write[k]) begin
+          slot_filled_q[k] <= 1'b1;
+        end
+      end
+      if (res_load) begin
+        slot_filled_q[slot_head_q] <= 1'b0;
+        slot_head_q                <= slot_head_q + 1'b1;
+      end
+      if (emit) begin
+        slot_filled_q[slot_tail_q] <= emit_zero;
+        slot_zero_q[slot_tail_q]   <= emit_zero;
+        slot_desc_q[slot_tail_q]   <= {head_failed, op_fp[head_op] ? DTYPE_FP32 : DTYPE_INT32,
+                                       head_last, line_q, head_op};
+        slot_tail_q                <= slot_tail_q + 1'b1;
+      end
+      slot_count_q <= slot_count_q + {{SLOT_W{1'b0}}, emit} - {{SLOT_W{1'b0}}, res_load};
+    end
+  end
+
+  // ==========================================================================
+  // Result port
+  // ==========================================================================
+  // Only the load select depends on res_ready, which arrives late.
+  logic                   res_full_q;
+  logic [DESC_FIELDS-1:0] head_desc;
+
+  assign res_transfer = res_valid && res_ready;
+  assign res_load     = slot_filled_q[slot_head_q] && (!res_full_q || res_transfer);
+  assign head_desc    = slot_desc_q[slot_head_q];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      res_full_q <= 1'b0;
+      res_valid  <= 1'b0;
+      res_desc   <= '0;
+    end else begin
+      res_full_q <= res_load || (res_full_q && !res_transfer);
+      res_valid  <= port_open && (res_load || (res_full_q && !res_transfer));
+      if (res_load) begin
+        res_desc <= {{(DESC_W-RES_FAILED-1){1'b0}},
+                   head_desc[DESC_FIELDS-1],
+                   head_desc[DESC_FIELDS-2 -: 2],
+                   head_desc[OP_W+LINE_W],
+                   head_desc[OP_W +: LINE_W],
+                   {(RES_LINE_LO-OP_W){1'b0}},
+                   head_desc[OP_W-1:0]};
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (res_load) begin
+      res_data <= slot_data_q[slot_head_q] & {DATA_W{!slot_zero_q[slot_head_q]}};
+    end
+  end
+
+  assign done_valid = res_transfer && res_desc[RES_LAST];
+  assign done_op    = res_desc[RES_OP_LO +: OP_W];
+
+`ifndef SYNTHESIS
+  assert_no_return_collision : assert property (@(posedge clk) disable iff (!rst_n)
+    !(west_drain_valid && east_drain_valid));
+  assert_drain_expected : assert property (@(posedge clk) disable iff (!rst_n)
+    drain_valid_q |-> !slot_filled_q[drain_q[DRAIN_SLOT_LO +: SLOT_W]]);
+  assert_job_exists : assert property (@(posedge clk) disable iff (!rst_n)
+    head_valid && !head_failed |-> job_find_hit);
+`endif
+
+endmodule
