@@ -189,7 +189,7 @@ module rce_slice
   end
 
   // The sequencer never lets a pulled line meet a passed one
-  drain_collision: assert property (@(posedge clk) disable iff (!rst_n) !(pull && outer_drain_valid));
+  drain_collision: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(pull && outer_drain_valid));
 
   // ==========================================================================
   // Scan

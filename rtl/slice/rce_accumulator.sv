@@ -85,7 +85,7 @@ module rce_accumulator
     assign issue_capture = command_valid ? command_capture : upper_capture;
     assign issue_entry   = command_valid ? command_entry : upper_entry;
 
-    command_spacing: assert property (@(posedge clk) disable iff (!rst_n) !(command_valid && upper_valid));
+    command_spacing: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(command_valid && upper_valid));
   end
 
   // ==========================================================================
