@@ -1,0 +1,172 @@
+# ============================================================================
+# flow.mk              Implementation flow: synthesis to placement by level
+# ============================================================================
+
+ifndef TOOLS_MK_INCLUDED
+include tools/tools.mk
+endif
+
+FLOW_LEVELS     := rce_slice rce_sequencer rce_top
+FLOW_PARTITIONS := rce_slice rce_sequencer
+FLOW_CORNERS    := slow fast typical
+FLOW_THREADS    ?= 6
+FLOW_BUILD      ?= build
+
+# ----------------------------------------------------------------------------
+# Sources by level
+# ----------------------------------------------------------------------------
+RTL_COMMON         := rtl/rce_pkg.sv $(sort $(wildcard rtl/lib/*.sv))
+rce_slice_RTL      := $(RTL_COMMON) $(sort $(wildcard rtl/slice/*.sv)) rtl/rce_slice.sv
+rce_sequencer_RTL  := $(RTL_COMMON) $(sort $(wildcard rtl/sequencer/*.sv)) rtl/rce_sequencer.sv
+rce_top_RTL        := $(RTL_COMMON) $(sort $(wildcard rtl/top/*.sv)) rtl/rce_slice.sv \
+                      rtl/rce_sequencer.sv models/td_sensor_stim.sv models/td_sensor.sv rtl/rce_top.sv
+
+# The top sees its partitions and the sensor as blocks.
+rce_slice_BOXES     :=
+rce_sequencer_BOXES :=
+rce_top_BOXES       := rce_slice rce_sequencer td_sensor
+
+rce_slice_PICTURE     := 500
+rce_sequencer_PICTURE := 700
+rce_top_PICTURE       := 1200
+
+rce_slice_SDC      := constraints/rce_partition.sdc
+rce_sequencer_SDC  := constraints/rce_partition.sdc
+rce_top_SDC        := constraints/rce_top.sdc
+
+SENSOR_VIEWS := views/td_sensor.lef views/td_sensor_ss.lib views/td_sensor_ff.lib views/td_sensor_tt.lib
+
+# ----------------------------------------------------------------------------
+# Flow scripts by stage
+# ----------------------------------------------------------------------------
+FLOW_COMMON     := flow/lib/platform.tcl flow/lib/open_level.tcl
+FLOW_FLOORPLAN  := $(FLOW_COMMON) flow/lib/stage_floorplan.tcl flow/lib/partition.tcl \
+                   flow/lib/pins.tcl flow/lib/power_grid.tcl flow/lib/scan.tcl
+FLOW_PLACE      := $(FLOW_COMMON) flow/lib/stage_place.tcl flow/lib/scan.tcl flow/lib/partition.tcl
+FLOW_ABSTRACT   := $(FLOW_COMMON) flow/lib/stage_abstract.tcl flow/lib/partition.tcl
+
+# Views of the top's blocks
+TOP_BLOCK_VIEWS := $(foreach level,$(FLOW_PARTITIONS),$(FLOW_BUILD)/$(level)/$(level).lef \
+                     $(foreach corner,$(FLOW_CORNERS),$(FLOW_BUILD)/$(level)/$(level).$(corner).lib)) \
+                   $(SENSOR_VIEWS)
+
+# ----------------------------------------------------------------------------
+# Content stamps
+# ----------------------------------------------------------------------------
+# A stage reruns only when the content of its inputs changes. Its stamp
+# holds the hashes of the input files and the settings given; the stamp is
+# rewritten, and its date moves, only when that text differs.
+# $(call content_stamp,STAMP,FILES,SETTINGS)
+define content_stamp
+@mkdir -p $(dir $(1))
+@sha256sum $(2) > $(1).new
+@echo '$(3)' >> $(1).new
+@if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); fi
+endef
+
+# Runs a stage into its log, and shows the end of the log when it fails.
+# $(call run_stage,LOG,COMMAND)
+define run_stage
+@mkdir -p $(dir $(1))
+@echo "$(notdir $(basename $(1))): $(patsubst %/,%,$(dir $(1)))"
+@$(2) > $(1) 2>&1 || { tail -n 40 $(1); echo "failed, see $(1)"; exit 1; }
+endef
+
+.PHONY: flow-force
+flow-force:
+
+# Abstract and one corner's timing view of a placed level
+# $(call write_views,LEVEL,CORNER)
+write_views = $(call run_stage,$(FLOW_BUILD)/$(1)/logs/abstract_$(2).log,FLOW_LEVEL=$(1) \
+  FLOW_BUILD=$(FLOW_BUILD)/$(1) FLOW_THREADS=$(FLOW_THREADS) FLOW_CORNER=$(2) \
+  $(call layout,flow/lib/stage_abstract.tcl))
+
+# ----------------------------------------------------------------------------
+# Stages of one level
+# ----------------------------------------------------------------------------
+define level_rules
+$(1)_DIR := $(FLOW_BUILD)/$(1)
+
+# Synthesis
+$$($(1)_DIR)/synth.stamp: flow-force
+	$$(call content_stamp,$$@,$$($(1)_RTL) tools/synth.tcl flow/lib/platform.tcl \
+	  constraints/$(1).func.sdc $$($(1)_SDC),$$(synthesis_version) $$(SYNTH_EFFORT) $$($(1)_BOXES))
+
+$$($(1)_DIR)/$(1).synth.v: $$($(1)_DIR)/synth.stamp
+	@rm -f $$@
+	$$(call run_stage,$$($(1)_DIR)/logs/synth.log,$$(call synthesize,$(1),$$($(1)_RTL),$$($(1)_BOXES),constraints/$(1).func.sdc,$$($(1)_DIR)))
+
+# Floorplan, pins, grid and scan swap
+$$($(1)_DIR)/floorplan.stamp: $$($(1)_DIR)/$(1).synth.v $(if $(filter rce_top,$(1)),$$(TOP_BLOCK_VIEWS)) flow-force
+	$$(call content_stamp,$$@,$$< $$(FLOW_FLOORPLAN) flow/$(1)/setup.tcl flow/$(1)/floorplan.tcl \
+	  constraints/$(1).func.sdc $$($(1)_SDC) $(if $(filter rce_top,$(1)),$$(TOP_BLOCK_VIEWS)),$$(layout_version))
+
+$$($(1)_DIR)/$(1).floorplan.odb: $$($(1)_DIR)/floorplan.stamp
+	@rm -f $$@
+	$$(call run_stage,$$($(1)_DIR)/logs/floorplan.log,FLOW_LEVEL=$(1) FLOW_BUILD=$$($(1)_DIR) FLOW_THREADS=$$(FLOW_THREADS) $$(call layout,flow/lib/stage_floorplan.tcl))
+
+# Placement, scan chains and placement reports
+$$($(1)_DIR)/place.stamp: $$($(1)_DIR)/$(1).floorplan.odb flow-force
+	$$(call content_stamp,$$@,$$< $$(FLOW_PLACE) flow/$(1)/setup.tcl \
+	  constraints/$(1).func.sdc $$($(1)_SDC) $(if $(filter rce_top,$(1)),$$(TOP_BLOCK_VIEWS)),$$(layout_version))
+
+$$($(1)_DIR)/$(1).placed.odb: $$($(1)_DIR)/place.stamp
+	@rm -f $$@
+	$$(call run_stage,$$($(1)_DIR)/logs/place.log,FLOW_LEVEL=$(1) FLOW_BUILD=$$($(1)_DIR) FLOW_THREADS=$$(FLOW_THREADS) $$(call layout,flow/lib/stage_place.tcl))
+
+# Abstract LEF and a timing view for each corner, each in a session of its own
+$$($(1)_DIR)/abstract.stamp: $$($(1)_DIR)/$(1).placed.odb flow-force
+	$$(call content_stamp,$$@,$$< $$(FLOW_ABSTRACT) flow/$(1)/setup.tcl \
+	  constraints/$(1).func.sdc $$($(1)_SDC),$$(layout_version) $$(FLOW_CORNERS))
+
+$$($(1)_DIR)/$(1).lef: $$($(1)_DIR)/abstract.stamp
+	@rm -f $$@ $$(foreach corner,$$(FLOW_CORNERS),$$($(1)_DIR)/$(1).$$(corner).lib)
+	$$(call write_views,$(1),slow)
+	$$(call write_views,$(1),fast)
+	$$(call write_views,$(1),typical)
+
+$$(foreach corner,$$(FLOW_CORNERS),$$($(1)_DIR)/$(1).$$(corner).lib): $$($(1)_DIR)/$(1).lef
+
+# Picture of the placed level, drawn by OpenROAD from the DEF, then scaled
+# and cut to 16 colours, which keeps it under about 100 kB
+$$($(1)_DIR)/picture.stamp: $$($(1)_DIR)/$(1).placed.odb flow-force
+	$$(call content_stamp,$$@,$$($(1)_DIR)/$(1).placed.def flow/lib/picture.tcl flow/lib/platform.tcl \
+	  $(if $(filter rce_top,$(1)),$$(TOP_BLOCK_VIEWS)),$$($(1)_PICTURE))
+
+doc/images/$(1).png: $$($(1)_DIR)/picture.stamp
+	@mkdir -p doc/images
+	@rm -f $$@
+	$$(call run_stage,$$($(1)_DIR)/logs/picture.log,QT_QPA_PLATFORM=offscreen FLOW_LEVEL=$(1) \
+	  FLOW_DEF=$$($(1)_DIR)/$(1).placed.def FLOW_PICTURE=$$@ \
+	  FLOW_BLOCK_LEFS="$(if $(filter rce_top,$(1)),$$(filter %.lef,$$(TOP_BLOCK_VIEWS)))" \
+	  openroad -no_splash -exit flow/lib/picture.tcl)
+	@magick $$@ -resize $$($(1)_PICTURE)x -colors 16 -strip $$@
+
+# Floorplan and scan check of the placed level
+check-floorplan-$(1): $$($(1)_DIR)/$(1).placed.odb
+	$$(call run_stage,$$($(1)_DIR)/logs/check_floorplan.log,FLOW_LEVEL=$(1) FLOW_BUILD=$$($(1)_DIR) \
+	  FLOW_DEF=$$($(1)_DIR)/$(1).placed.def \
+	  FLOW_BLOCK_LEFS="$(if $(filter rce_top,$(1)),$$(filter %.lef,$$(TOP_BLOCK_VIEWS)))" \
+	  openroad -no_splash -exit scripts/check_floorplan.tcl)
+	@tail -n 1 $$($(1)_DIR)/logs/check_floorplan.log
+
+.PHONY: synth-$(1) floorplan-$(1) place-$(1) abstract-$(1) picture-$(1) check-floorplan-$(1)
+synth-$(1): $$($(1)_DIR)/$(1).synth.v
+floorplan-$(1): $$($(1)_DIR)/$(1).floorplan.odb
+place-$(1): $$($(1)_DIR)/$(1).placed.odb
+abstract-$(1): $$($(1)_DIR)/$(1).lef
+picture-$(1): doc/images/$(1).png
+endef
+
+$(foreach level,$(FLOW_LEVELS),$(eval $(call level_rules,$(level))))
+
+# ----------------------------------------------------------------------------
+# Whole flow
+# ----------------------------------------------------------------------------
+.PHONY: synth floorplan place abstract pictures check-floorplan
+synth:           $(foreach level,$(FLOW_LEVELS),synth-$(level))
+floorplan:       $(foreach level,$(FLOW_LEVELS),floorplan-$(level))
+place:           $(foreach level,$(FLOW_LEVELS),place-$(level))
+abstract:        $(foreach level,$(FLOW_PARTITIONS),abstract-$(level))
+pictures:        $(foreach level,$(FLOW_LEVELS),picture-$(level))
+check-floorplan: $(foreach level,$(FLOW_LEVELS),check-floorplan-$(level))

@@ -1,0 +1,36 @@
+# ============================================================================
+# open_level.tcl       Views, netlist or database and constraints of a level
+# ============================================================================
+
+# Sourced at the start of every layout stage, with level, corner, mode and
+# either netlist or database set.
+source flow/lib/platform.tcl
+source flow/$level/setup.tcl
+
+read_lef $tech_lef
+foreach lef [concat $cell_lefs $sram_lefs] {
+  read_lef $lef
+}
+foreach lib [corner_libraries $corner] {
+  read_liberty $lib
+}
+
+# The top reads its partitions and the sensor as blocks.
+if {$level eq "rce_top"} {
+  foreach block $top_blocks {
+    read_lef [dict get $block lef]
+    read_liberty [dict get $block $corner]
+  }
+}
+
+if {[info exists database]} {
+  read_db $database
+} else {
+  read_verilog $netlist
+  link_design $level
+}
+
+read_sdc constraints/$level.$mode.sdc
+source $platform_dir/setRC.tcl
+set_dont_use $dont_use_cells
+set_thread_count $::env(FLOW_THREADS)

@@ -1,0 +1,23 @@
+# ============================================================================
+# stage_abstract.tcl   Abstract LEF and one corner's timing view of a level
+# ============================================================================
+
+# One session for each corner, because with several corners loaded every
+# view would get the slow corner's clock-to-output.
+set level    $::env(FLOW_LEVEL)
+set corner   $::env(FLOW_CORNER)
+set mode     func
+set build    $::env(FLOW_BUILD)
+set database $build/$level.placed.odb
+
+# The constraints then leave out the input driver, which the view would
+# otherwise count into every arc.
+set timing_view 1
+source flow/lib/open_level.tcl
+
+estimate_parasitics -placement
+write_timing_model -library_name ${level}_$corner -cell_name $level $build/$level.$corner.lib
+
+if {$corner eq "slow"} {
+  write_abstract_lef -bloat_occupied_layers $build/$level.lef
+}

@@ -1,0 +1,19 @@
+# ============================================================================
+# clock.tcl            Sequencer clock tree settings
+# ============================================================================
+
+# Tree cells from the flops' threshold, root buffers strong enough for the
+# sequencer's registers
+set cts_buffers      {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set cts_root_buffer  BUFx12f_ASAP7_75t_L
+
+# Clock wires on M5, which has 19 ohm/um against the platform's 51
+set clock_wire_layer M5
+
+# Skew bound, so that the tree builder spends no skew on timing and the port
+# registers stay within the sign-off's 30 ps of the mean
+set cts_max_skew     20
+
+# The park RAMs, the bitmap and the tags leave the macro tree and hang on the
+# register tree, so that they are not clocked ahead of their flops.
+set sram_clock_pins  {clk rclk wclk}

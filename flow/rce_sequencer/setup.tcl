@@ -1,0 +1,28 @@
+# ============================================================================
+# setup.tcl            Sequencer outline, utilization and layers
+# ============================================================================
+
+source flow/lib/partition.tcl
+
+# The width follows from synthesis at the target utilization. Die and core
+# coincide, so that macros sit flush with the core edge and the partitions
+# abut.
+set target_utilization 62
+set place_density      0.72
+
+# Park RAM row, bitmap and tag macros, and their keep-outs
+set park_master        fakeram_256x64
+set bitmap_master      fakeregfile_64x64
+set tags_master        fakeram_32x46
+set macro_halo         1.0
+set min_pin_channel    6.0
+set ram_pin_keepout    4.0
+
+# Beside the RAM row the edge strips are wider, because the edge pins on M2
+# and M4 below the RAMs' tops have to turn north there.
+set ram_edge_strip     21.6
+set middle_channel     14.04
+
+# Scan: every flop, in as many chains as there are scan_in ports
+set scan_clocks {}
+set scan_chains {}
