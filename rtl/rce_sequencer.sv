@@ -74,6 +74,14 @@ module rce_sequencer
 
   assign scan_out = '0;
 
+  // The partition's reset input is registered like every other input.
+  logic reset_n;
+
+  always_ff @(posedge clk) begin
+    reset_n <= rst_n;
+  end
+
+
   // ==========================================================================
   // Port queues
   // ==========================================================================
@@ -82,8 +90,10 @@ module rce_sequencer
   logic [PORTS-1:0]              pop;
   logic [PORTS-1:0]              head_valid;
   logic [PORTS-1:0][BEAT_W-1:0]  head_beat;
-  logic [PORTS-1:0][OPS-1:0]     head_op_onehot;
-  logic [PORTS-1:0][SOURCES-1:0] head_rank_onehot;
+  logic [PORTS-1:0]              next_valid;
+  logic [PORTS-1:0][BEAT_W-1:DATA_W] next_control;
+  logic [PORTS-1:0][BEAT_W-1:DATA_W] head_control_next;
+  logic [PORTS-1:0][BEAT_W-1:DATA_W] next_control_next;
   logic [PORTS-1:0]              credit;
 
   assign in_valid = {east_pass_valid, east_beat_valid, west_beat_valid, west_pass_valid};
@@ -92,15 +102,17 @@ module rce_sequencer
   for (genvar p = 0; p < PORTS; p++) begin : g_queue
     rce_port_queue u_queue (
       .clk        (clk),
-      .rst_n      (rst_n),
+      .rst_n      (reset_n),
       .scan_en    (scan_en),
       .in_valid   (in_valid[p]),
       .in_beat    (in_beat[p]),
       .pop        (pop[p]),
       .head_valid (head_valid[p]),
       .head_beat  (head_beat[p]),
-      .head_op_onehot   (head_op_onehot[p]),
-      .head_rank_onehot (head_rank_onehot[p]),
+      .next_valid       (next_valid[p]),
+      .next_control     (next_control[p]),
+      .head_control_next (head_control_next[p]),
+      .next_control_next (next_control_next[p]),
       .credit     (credit[p])
     );
   end
@@ -115,7 +127,12 @@ module rce_sequencer
   logic [PORTS-1:0][LINE_W-1:0] head_line;
   logic [PORTS-1:0]             head_last;
   logic [PORTS-1:0]             head_fp;
-  logic [PORTS-1:0]             head_malformed;
+  logic [PORTS-1:0][OP_W-1:0]   next_op;
+  logic [PORTS-1:0][RANK_W-1:0] next_rank;
+  logic [PORTS-1:0][LINE_W-1:0] next_line;
+  logic [PORTS-1:0]             next_last;
+  logic [PORTS-1:0][OP_W-1:0]   judge_op;
+  logic [PORTS-1:0][RANK_W-1:0] judge_rank;
 
   for (genvar p = 0; p < PORTS; p++) begin : g_head
     assign head_op[p]        = head_beat[p][BEAT_OP_LO +: OP_W];
@@ -123,7 +140,10 @@ module rce_sequencer
     assign head_line[p]      = head_beat[p][BEAT_LINE_LO +: LINE_W];
     assign head_last[p]      = head_beat[p][BEAT_LAST];
     assign head_fp[p]        = head_beat[p][BEAT_FP];
-    assign head_malformed[p] = head_beat[p][BEAT_MALFORMED];
+    assign next_op[p]        = next_control[p][BEAT_OP_LO +: OP_W];
+    assign next_rank[p]      = next_control[p][BEAT_RANK_LO +: RANK_W];
+    assign next_line[p]      = next_control[p][BEAT_LINE_LO +: LINE_W];
+    assign next_last[p]      = next_control[p][BEAT_LAST];
   end
 
   // ==========================================================================
@@ -139,6 +159,7 @@ module rce_sequencer
   logic [CLEARS-1:0][OP_W-1:0]   clear_op;
   logic [CLEARS-1:0][RANK_W-1:0] clear_rank;
   logic [CLEARS-1:0]             clear_early;
+  logic [CLEARS-1:0]             clean_end;
 
   logic                          arm_valid;
   logic [OP_W-1:0]               arm_op;
@@ -151,6 +172,7 @@ module rce_sequencer
   logic                          disarm_valid;
   logic                          disarm_applied;
   logic [OP_W-1:0]               disarm_op;
+  logic [OPS-1:0]                setup_target;
   logic                          disarm_done_valid;
   logic [OP_W-1:0]               disarm_done_op;
   logic                          setup_valid;
@@ -181,11 +203,19 @@ module rce_sequencer
   logic [READERS-1:0][OP_W-1:0]  expected_op;
   logic [READERS-1:0][RANK_W-1:0] expected_rank;
   logic [PORTS-1:0]              fix_valid;
+  logic [PORTS-1:0]              fix_check_valid;
+  logic [PORTS-1:0][RANK_W-1:0]  fix_check_rank;
+  logic [CLEARS-1:0]             pending_start_valid;
+  logic [CLEARS-1:0][OP_W-1:0]   pending_start_op;
+  logic                          pending_fixup_valid;
+  logic [OP_W-1:0]               pending_fixup_op;
   logic [PORTS-1:0]              fail_valid;
   logic                          fix_done_valid;
   logic [OP_W-1:0]               fix_done_op;
   logic [CLEARS-1:0]             complete_valid;
   logic [CLEARS-1:0][OP_W-1:0]   complete_op;
+  logic [CLEARS-1:0]             pending_valid;
+  logic [CLEARS-1:0][OP_W-1:0]   pending_op;
   logic                          drain_done_valid;
   logic [OP_W-1:0]               drain_done_op;
 
@@ -196,15 +226,14 @@ module rce_sequencer
     .BREAKERS (PORTS)
   ) u_op_table (
     .clk               (clk),
-    .rst_n             (rst_n),
+    .rst_n             (reset_n),
     .arm_valid         (arm_valid),
-    .arm_op            (arm_op),
+    .setup_target      (setup_target),
     .arm_lines         (arm_lines),
     .arm_fp            (arm_fp),
     .arm_expected      (arm_expected),
     .arm_count         (arm_count),
     .disarm_valid      (disarm_valid),
-    .disarm_op         (disarm_op),
     .disarm_done_valid (disarm_done_valid),
     .disarm_done_op    (disarm_done_op),
     .drain_done_valid  (drain_done_valid),
@@ -219,6 +248,8 @@ module rce_sequencer
     .expected_rank     (expected_rank),
     .fix_valid         (fix_valid),
     .fix_op            (clear_op[PORTS-1:0]),
+    .fix_check_valid   (fix_check_valid),
+    .fix_check_rank    (fix_check_rank),
     .fix_done_valid    (fix_done_valid),
     .fix_done_op       (fix_done_op),
     .fail_valid        (fail_valid),
@@ -227,6 +258,12 @@ module rce_sequencer
     .clear_op          (clear_op),
     .complete_valid    (complete_valid),
     .complete_op       (complete_op),
+    .pending_valid     (pending_valid),
+    .pending_op        (pending_op),
+    .pending_start_valid (pending_start_valid),
+    .pending_start_op  (pending_start_op),
+    .pending_fixup_valid (pending_fixup_valid),
+    .pending_fixup_op  (pending_fixup_op),
     .op_state          (op_state),
     .op_fp             (op_fp),
     .op_lines          (op_lines),
@@ -253,7 +290,7 @@ module rce_sequencer
     .DEPTH  (PCQ_DEPTH)
   ) u_bitmap (
     .clk         (clk),
-    .rst_n       (rst_n),
+    .rst_n       (reset_n),
     .read_valid  (row_read_valid),
     .read_op     (row_read_op),
     .read_row    (row_data),
@@ -271,7 +308,7 @@ module rce_sequencer
   // queue keeps room for one clear per context. The check is registered,
   // so it also leaves room for the clears of the cycle in which it is made.
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       admit_ok <= 1'b0;
     end else begin
       admit_ok <= pcq_occupancy <= ($clog2(PCQ_DEPTH)+1)'(ADMIT_MAX - CLEARS);
@@ -286,7 +323,7 @@ module rce_sequencer
 
   rce_round_robin #(.COUNT(READERS)) u_row_arbiter (
     .clk     (clk),
-    .rst_n   (rst_n),
+    .rst_n   (reset_n),
     .request (row_request),
     .enable  ({READERS{1'b1}}),
     .grant   (row_grant)
@@ -301,7 +338,7 @@ module rce_sequencer
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       row_return_q <= '0;
     end else begin
       row_return_q <= row_grant;
@@ -327,6 +364,7 @@ module rce_sequencer
   logic [CLEARS-1:0][4:0]        park_free_index;
   logic [PORTS-1:0]              index_hit;
   logic [5:0]                    removed_count;
+  logic [OP_W-1:0]               removed_op;
   logic [RANK_W-1:0]             removed_rank;
   logic                          candidate_valid;
   logic [4:0]                    candidate_entry;
@@ -342,7 +380,7 @@ module rce_sequencer
     .SETTERS (READERS)
   ) u_park_index (
     .clk             (clk),
-    .rst_n           (rst_n),
+    .rst_n           (reset_n),
     .free_any        (park_free_any),
     .free_entry      (park_free_entry),
     .alloc_valid     (park_alloc),
@@ -357,9 +395,10 @@ module rce_sequencer
     .remove_valid    (setup_valid),
     .remove_op       (setup_op),
     .removed_count   (removed_count),
+    .removed_op      (removed_op),
     .removed_rank    (removed_rank),
-    .lookup_op       (head_op),
-    .lookup_rank     (head_rank),
+    .lookup_op       (judge_op),
+    .lookup_rank     (judge_rank),
     .lookup_hit      (index_hit),
     .expected_valid  (expected_valid),
     .expected_op     (expected_op),
@@ -380,7 +419,7 @@ module rce_sequencer
 
   rce_round_robin #(.COUNT(PORTS)) u_park_arbiter (
     .clk     (clk),
-    .rst_n   (rst_n),
+    .rst_n   (reset_n),
     .request (park_request),
     .enable  ({PORTS{park_free_any}}),
     .grant   (park_grant)
@@ -388,7 +427,7 @@ module rce_sequencer
 
   rce_round_robin #(.COUNT(PORTS)) u_park_write_arbiter (
     .clk     (clk),
-    .rst_n   (rst_n),
+    .rst_n   (reset_n),
     .request (park_write_request),
     .enable  ({PORTS{!replay_payload_read}}),
     .grant   (park_write_grant)
@@ -417,7 +456,7 @@ module rce_sequencer
   logic [45:0]         header_data;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       header_write_q <= 1'b0;
       header_port_q  <= '0;
     end else begin
@@ -471,7 +510,7 @@ module rce_sequencer
 
   rce_job_table u_jobs (
     .clk          (clk),
-    .rst_n        (rst_n),
+    .rst_n        (reset_n),
     .replay_intent (replay_job_intent),
     .replay_source (candidate_source),
     .offer_ok     (job_ok),
@@ -511,33 +550,78 @@ module rce_sequencer
   logic [OP_W-1:0]               replay_op;
   logic [RANK_W-1:0]             replay_rank;
 
+  // Entry being judged: the head when its verdict is missing, else the
+  // entry behind it. Its operation is decoded into a register.
+  logic [PORTS-1:0][OP_W-1:0]    judge_op_next;
+  logic [PORTS-1:0][OPS-1:0]     judge_onehot;
+
+  always_ff @(posedge clk) begin
+    for (int p = 0; p < PORTS; p++) begin
+      judge_onehot[p] <= OPS'(1) << judge_op_next[p];
+    end
+  end
+
   always_comb begin
     for (int p = 0; p < PORTS; p++) begin
       duplicate[p] = index_hit[p]
-                  || (replay_busy && replay_op == head_op[p] && replay_rank == head_rank[p]);
+                  || (replay_busy && replay_op == judge_op[p] && replay_rank == judge_rank[p]);
       yield[p]     = 1'b0;
       for (int q = 0; q < PORTS; q++) begin
-        if (q != p && busy[q] && context_op[q] == head_op[p] && context_rank[q] == head_rank[p]) begin
+        if (q != p && busy[q] && context_op[q] == judge_op[p] && context_rank[q] == judge_rank[p]) begin
           duplicate[p] = 1'b1;
         end
         // Two heads of one packet identity: the lower port goes first, and
-        // the other sees it as a duplicate in the next cycle.
-        if (q < p && judging[q] && head_op[q] == head_op[p] && head_rank[q] == head_rank[p]) begin
+        // the other sees it as a duplicate once it has started.
+        if (q < p && judging[q] && same_head_q[q][p]) begin
           yield[p] = 1'b1;
         end
       end
     end
   end
 
-  // Head lookups as AND-OR trees over the one-hot operation
+  // Equal identities of the heads in the next cycle, for the choice
+  // between two heads of one packet
+  logic [PORTS-1:0][PORTS-1:0] same_head_q;
+
+  function automatic logic same_identity(input logic [OP_W-1:0] op_a, input logic [RANK_W-1:0] rank_a,
+                                         input logic [OP_W-1:0] op_b, input logic [RANK_W-1:0] rank_b);
+    return op_a == op_b && rank_a == rank_b;
+  endfunction
+
+  // All four pairings are compared early, and the late pops only choose
+  always_ff @(posedge clk) begin
+    for (int q = 0; q < PORTS; q++) begin
+      for (int p = 0; p < PORTS; p++) begin
+        logic head_head;
+        logic head_next;
+        logic next_head;
+        logic next_next;
+        head_head = same_identity(head_op[q], head_rank[q], head_op[p], head_rank[p]);
+        head_next = same_identity(head_op[q], head_rank[q], next_op[p], next_rank[p]);
+        next_head = same_identity(next_op[q], next_rank[q], head_op[p], head_rank[p]);
+        next_next = same_identity(next_op[q], next_rank[q], next_op[p], next_rank[p]);
+        same_head_q[q][p] <= pop[q] ? (pop[p] ? next_next : next_head)
+                                    : (pop[p] ? head_next : head_head);
+      end
+    end
+  end
+
+
+  // Lookups as AND-OR trees over the one-hot operation
+  logic [OPS-1:0]                two_left;
   logic [PORTS-1:0][1:0]         look_state;
   logic [PORTS-1:0]              look_fp;
   logic [PORTS-1:0][LINE_W-1:0]  look_lines;
   logic [PORTS-1:0][RANK_W-1:0]  look_expected;
   logic [PORTS-1:0]              look_fix;
   logic [PORTS-1:0]              look_final;
+  logic [PORTS-1:0]              look_two_left;
   logic [PORTS-1:0]              look_failed;
   logic [PORTS-1:0]              look_first;
+
+  for (genvar i = 0; i < OPS; i++) begin : g_two_left
+    assign two_left[i] = op_remaining[i] == (RANK_W+1)'(2);
+  end
 
   always_comb begin
     for (int p = 0; p < PORTS; p++) begin
@@ -547,16 +631,18 @@ module rce_sequencer
       look_expected[p] = '0;
       look_fix[p]      = 1'b0;
       look_final[p]    = 1'b0;
+      look_two_left[p] = 1'b0;
       look_failed[p]   = 1'b0;
       look_first[p]    = 1'b0;
       for (int i = 0; i < OPS; i++) begin
-        if (head_op_onehot[p][i]) begin
+        if (judge_onehot[p][i]) begin
           look_state[p]    = look_state[p] | op_state[i];
           look_fp[p]       = look_fp[p] | op_fp[i];
           look_lines[p]    = look_lines[p] | op_lines[i];
           look_expected[p] = look_expected[p] | op_expected[i];
           look_fix[p]      = look_fix[p] | op_fix[i];
           look_final[p]    = look_final[p] | op_final[i];
+          look_two_left[p] = look_two_left[p] | two_left[i];
           look_failed[p]   = look_failed[p] | op_failed[i];
           look_first[p]    = look_first[p] | op_first[i];
         end
@@ -564,30 +650,92 @@ module rce_sequencer
     end
   end
 
+  // Changes to an operation in this cycle, which stale a verdict on it. A
+  // port's own starts and clean ends are left out: the own start only
+  // clears first, and the verdict on the next head applies the own end.
+  // A verdict that is kept already holds the port's own clean end, which the
+  // table counts one cycle later, so that pending clear is left out for it.
+  function automatic logic touched(input int port, input logic [OP_W-1:0] op, input logic kept);
+    logic hit;
+    hit = (setup_valid && setup_op == op)
+       || (disarm_done_valid && disarm_done_op == op)
+       || (drain_done_valid && drain_done_op == op)
+       || (fix_done_valid && fix_done_op == op)
+       || (pending_fixup_valid && pending_fixup_op == op)
+       || (park_alloc && head_op[park_alloc_port] == op);
+    for (int k = 0; k < CLEARS; k++) begin
+      if (k != port || !clean_end[k]) begin
+        hit = hit || (clear_valid[k] && clear_op[k] == op);
+      end
+      if (k != port) begin
+        hit = hit || (start_valid[k] && start_op[k] == op);
+      end
+      if (k != port || !kept || !pending_clean_q[k]) begin
+        hit = hit || (pending_valid[k] && pending_op[k] == op);
+      end
+      if (k != port || !kept) begin
+        hit = hit || (pending_start_valid[k] && pending_start_op[k] == op);
+      end
+    end
+    return hit;
+  endfunction
+
+  logic [PORTS-1:0]  touch_head;
+  logic [PORTS-1:0]  touch_kept;
+  logic [PORTS-1:0]  touch_next;
+  logic [CLEARS-1:0] pending_clean_q;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      pending_clean_q <= '0;
+    end else begin
+      pending_clean_q <= clean_end & clear_valid;
+    end
+  end
+
+  always_comb begin
+    for (int p = 0; p < PORTS; p++) begin
+      touch_head[p] = touched(p, head_op[p], 1'b0);
+      touch_kept[p] = touched(p, head_op[p], 1'b1);
+      touch_next[p] = touched(p, next_op[p], 1'b0);
+    end
+  end
+
   for (genvar p = 0; p < PORTS; p++) begin : g_context
 
     rce_port_context #(.CLEARS(CLEARS)) u_context (
       .clk                 (clk),
-      .rst_n               (rst_n),
+      .rst_n               (reset_n),
       .head_valid          (head_valid[p]),
       .head_op             (head_op[p]),
       .head_rank           (head_rank[p]),
       .head_line           (head_line[p]),
       .head_last           (head_last[p]),
       .head_fp             (head_fp[p]),
-      .head_malformed      (head_malformed[p]),
-      .head_rank_onehot    (head_rank_onehot[p]),
       .pop                 (pop[p]),
-      .head_op_state       (look_state[p]),
-      .head_op_fp          (look_fp[p]),
-      .head_op_lines       (look_lines[p]),
-      .head_op_expected    (look_expected[p]),
-      .head_op_fix         (look_fix[p]),
-      .head_op_final       (look_final[p]),
-      .head_op_failed      (look_failed[p]),
-      .head_op_first       (look_first[p]),
-      .context_op_expected (op_expected[context_op[p]]),
-      .duplicate           (duplicate[p]),
+      .next_valid          (next_valid[p]),
+      .next_op             (next_op[p]),
+      .next_rank           (next_rank[p]),
+      .next_line           (next_line[p]),
+      .next_last           (next_last[p]),
+      .head_control_next   (head_control_next[p]),
+      .next_control_next   (next_control_next[p]),
+      .judge_op_next       (judge_op_next[p]),
+      .judge_op            (judge_op[p]),
+      .judge_rank          (judge_rank[p]),
+      .look_state          (look_state[p]),
+      .look_fp             (look_fp[p]),
+      .look_lines          (look_lines[p]),
+      .look_expected       (look_expected[p]),
+      .look_fix            (look_fix[p]),
+      .look_final          (look_final[p]),
+      .look_two_left       (look_two_left[p]),
+      .look_failed         (look_failed[p]),
+      .look_first          (look_first[p]),
+      .look_duplicate      (duplicate[p]),
+      .touch_head          (touch_head[p]),
+      .touch_kept          (touch_kept[p]),
+      .touch_next          (touch_next[p]),
       .yield               (yield[p]),
       .admit_ok            (admit_ok),
       .job_ok              (job_ok[p+1]),
@@ -627,6 +775,7 @@ module rce_sequencer
       .context_lines       (context_lines[p]),
       .context_fp          (context_fp[p]),
       .clear_valid         (clear_valid[p]),
+      .clean_end           (clean_end[p]),
       .clear_op            (clear_op[p]),
       .clear_rank          (clear_rank[p]),
       .clear_early         (clear_early[p]),
@@ -637,6 +786,8 @@ module rce_sequencer
       .expected_valid      (expected_valid[p]),
       .expected_rank       (expected_rank[p]),
       .fix_valid           (fix_valid[p]),
+      .fix_check_valid     (fix_check_valid[p]),
+      .fix_check_rank      (fix_check_rank[p]),
       .fail_valid          (fail_valid[p]),
       .job_take            (job_take[p+1]),
       .job_done            (job_done[p+1]),
@@ -659,15 +810,32 @@ module rce_sequencer
   logic                replay_issue_request;
   logic [1:0]          replay_issue_slice;
   logic [ADDR_W-1:0]   replay_issue_addr;
+  logic [1:0]          replay_stay_slice;
+  logic [ADDR_W-1:0]   replay_stay_addr;
+  logic [1:0]          replay_next_slice;
+  logic [ADDR_W-1:0]   replay_next_addr;
   logic [1:0]          replay_issue_kind;
   logic                replay_issue_capture;
   logic [ENTRY_W-1:0]  replay_issue_entry;
   logic                replay_issue_fp;
   logic                replay_issue_grant;
 
+  // An event of the candidate's operation that the table has not yet
+  // applied would leave its lookups stale.
+  logic candidate_pending;
+
+  always_comb begin
+    candidate_pending = pending_fixup_valid && pending_fixup_op == candidate_op;
+    for (int k = 0; k < CLEARS; k++) begin
+      candidate_pending = candidate_pending
+                       || (pending_valid[k] && pending_op[k] == candidate_op)
+                       || (pending_start_valid[k] && pending_start_op[k] == candidate_op);
+    end
+  end
+
   rce_replay_context #(.CLEARS(CLEARS)) u_replay (
     .clk                 (clk),
-    .rst_n               (rst_n),
+    .rst_n               (reset_n),
     .candidate_valid     (candidate_valid),
     .candidate_entry     (candidate_entry),
     .candidate_op        (candidate_op),
@@ -678,6 +846,7 @@ module rce_sequencer
     .candidate_op_final  (op_final[candidate_op]),
     .candidate_op_failed (op_failed[candidate_op]),
     .candidate_op_first  (op_first[candidate_op]),
+    .candidate_pending   (candidate_pending),
     .admit_ok            (admit_ok),
     .job_intent          (replay_job_intent),
     .header_busy         (header_write_q),
@@ -691,6 +860,10 @@ module rce_sequencer
     .issue_request       (replay_issue_request),
     .issue_slice         (replay_issue_slice),
     .issue_addr          (replay_issue_addr),
+    .stay_slice          (replay_stay_slice),
+    .stay_addr           (replay_stay_addr),
+    .next_slice          (replay_next_slice),
+    .next_addr           (replay_next_addr),
     .issue_kind          (replay_issue_kind),
     .issue_capture       (replay_issue_capture),
     .issue_entry         (replay_issue_entry),
@@ -727,6 +900,7 @@ module rce_sequencer
   );
 
   assign start_lock[REPLAY]   = 1'b1;
+  assign clean_end[REPLAY]    = 1'b0;
   assign clear_early[REPLAY]  = 1'b0;
   assign unlock_valid[REPLAY] = clear_valid[REPLAY];
   assign expected_op[REPLAY]  = clear_op[REPLAY];
@@ -737,7 +911,7 @@ module rce_sequencer
   // ==========================================================================
   rce_fixup #(.CLEARS(CLEARS)) u_fixup (
     .clk             (clk),
-    .rst_n           (rst_n),
+    .rst_n           (reset_n),
     .op_fix          (op_fix),
     .op_state        (op_state),
     .row_request     (row_request[FIXUP]),
@@ -769,19 +943,33 @@ module rce_sequencer
   logic [SLOT_W-1:0]              pull_slot;
   logic [SLICES-1:0]              out_valid;
   logic [SLICES-1:0][CMD_W-1:0]   out_cmd;
+  logic [PORTS-1:0][1:0]          next_slice;
+  logic [PORTS-1:0][ADDR_W-1:0]   next_addr;
 
   rce_issue_arbiter u_arbiter (
     .clk            (clk),
-    .rst_n          (rst_n),
+    .rst_n          (reset_n),
     .port_request   (issue_request),
     .port_slice     (issue_slice),
     .port_addr      (issue_addr),
     .port_grant     (issue_grant),
+    .port_advance   (pop),
+    .port_next_slice (next_slice),
+    .port_next_addr (next_addr),
     .replay_request (replay_issue_request),
     .replay_slice   (replay_issue_slice),
     .replay_addr    (replay_issue_addr),
-    .replay_grant   (replay_issue_grant)
+    .replay_grant   (replay_issue_grant),
+    .replay_stay_slice (replay_stay_slice),
+    .replay_stay_addr  (replay_stay_addr),
+    .replay_next_slice (replay_next_slice),
+    .replay_next_addr  (replay_next_addr)
   );
+
+  for (genvar p = 0; p < PORTS; p++) begin : g_next_slice
+    assign next_slice[p] = next_op[p][1:0] + next_line[p][1:0];
+    assign next_addr[p]  = {next_op[p], next_line[p][2]};
+  end
 
   for (genvar p = 0; p < PORTS; p++) begin : g_body
     assign port_body[p] = {issue_entry[p], issue_capture[p], issue_kind[p], issue_fp[p],
@@ -793,7 +981,7 @@ module rce_sequencer
 
   rce_crossbar u_crossbar (
     .clk          (clk),
-    .rst_n        (rst_n),
+    .rst_n        (reset_n),
     .scan_en      (scan_en),
     .port_grant   (issue_grant),
     .port_slice   (issue_slice),
@@ -823,7 +1011,7 @@ module rce_sequencer
   // ==========================================================================
   rce_drain #(.COMPLETIONS(CLEARS)) u_drain (
     .clk              (clk),
-    .rst_n            (rst_n),
+    .rst_n            (reset_n),
     .scan_en          (scan_en),
     .port_open        (port_open),
     .complete_valid   (complete_valid),
@@ -857,7 +1045,7 @@ module rce_sequencer
   // ==========================================================================
   rce_seq_config u_config (
     .clk               (clk),
-    .rst_n             (rst_n),
+    .rst_n             (reset_n),
     .cfg_valid         (cfg_valid),
     .cfg_kind          (cfg_kind),
     .cfg_addr          (cfg_addr),
@@ -885,6 +1073,7 @@ module rce_sequencer
     .disarm_valid      (disarm_valid),
     .disarm_applied    (disarm_applied),
     .disarm_op         (disarm_op),
+    .setup_target      (setup_target),
     .disarm_done_valid (disarm_done_valid),
     .disarm_done_op    (disarm_done_op),
     .error_valid       (error_valid),
@@ -892,7 +1081,7 @@ module rce_sequencer
     .error_op          (error_op),
     .error_rank        (error_rank),
     .removed_count     (removed_count),
-    .removed_op        (setup_op),
+    .removed_op        (removed_op),
     .removed_rank      (removed_rank)
   );
 
@@ -906,7 +1095,7 @@ module rce_sequencer
   logic [SLICES-1:0][SPACING-2:0][ADDR_W-1:0] seen_addr_q;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       seen_valid_q <= '0;
     end else begin
       for (int s = 0; s < SLICES; s++) begin
@@ -918,7 +1107,7 @@ module rce_sequencer
 
   for (genvar s = 0; s < SLICES; s++) begin : g_spacing
     for (genvar d = 0; d < SPACING - 1; d++) begin : g_distance
-      assert_spacing : assert property (@(posedge clk) disable iff (!rst_n)
+      assert_spacing : assert property (@(posedge clk) disable iff (!reset_n)
         out_valid[s] && seen_valid_q[s][d] |-> seen_addr_q[s][d] != out_cmd[s][CMD_ADDR_LO +: ADDR_W]);
     end
   end
@@ -926,7 +1115,7 @@ module rce_sequencer
   // One clear per rank and cycle
   for (genvar a = 0; a < CLEARS; a++) begin : g_clear_a
     for (genvar b = a + 1; b < CLEARS; b++) begin : g_clear_b
-      assert_one_clear : assert property (@(posedge clk) disable iff (!rst_n)
+      assert_one_clear : assert property (@(posedge clk) disable iff (!reset_n)
         clear_valid[a] && clear_valid[b] |-> clear_op[a] != clear_op[b] || clear_rank[a] != clear_rank[b]);
     end
   end
@@ -936,7 +1125,7 @@ module rce_sequencer
   for (genvar a = 0; a < CLEARS; a++) begin : g_late_a
     for (genvar b = 0; b < CLEARS; b++) begin : g_late_b
       if (a != b) begin : g_pair
-        assert_late_alone : assert property (@(posedge clk) disable iff (!rst_n)
+        assert_late_alone : assert property (@(posedge clk) disable iff (!reset_n)
           clear_valid[a] && !clear_early[a] && clear_valid[b] && !clear_early[b]
           |-> clear_op[a] != clear_op[b]);
       end
@@ -945,11 +1134,11 @@ module rce_sequencer
 
   // Early clears are a subset of all clears
   for (genvar a = 0; a < CLEARS; a++) begin : g_early
-    assert_early_valid : assert property (@(posedge clk) disable iff (!rst_n)
+    assert_early_valid : assert property (@(posedge clk) disable iff (!reset_n)
       clear_early[a] |-> clear_valid[a]);
   end
 
-  assert_single_park_decision : assert property (@(posedge clk) disable iff (!rst_n)
+  assert_single_park_decision : assert property (@(posedge clk) disable iff (!reset_n)
     $onehot0(park_grant));
 `endif
 

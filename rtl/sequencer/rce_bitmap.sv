@@ -148,46 +148,35 @@ module rce_bitmap
   // ==========================================================================
   // Read bypass
   // ==========================================================================
-  // The macro returns the old word when the clear is written on the read
-  // edge, so the last written clear is held for one cycle and masked too.
-  logic                   last_valid_q;
-  logic [OP_W-1:0]        last_op_q;
-  logic [RANK_W-1:0]      last_rank_q;
-  logic [OP_W-1:0]        read_op_q;
-  logic [SOURCES-1:0]     bypass_mask;
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      last_valid_q <= 1'b0;
-    end else begin
-      last_valid_q <= drain;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    last_op_q   <= write_addr;
-    last_rank_q <= pending_rank_q[read_ptr_q];
-    read_op_q   <= read_op;
-  end
+  // The macro returns the old word when a clear is written on the read edge.
+  // Every clear that the word may lack is pending, staged or written on
+  // that edge, and each of them is pending or staged now or arrives on the
+  // clear bus now, so the mask is formed in the read cycle and registered.
+  logic [SOURCES-1:0] bypass_mask;
+  logic [SOURCES-1:0] bypass_mask_q;
 
   always_comb begin
     bypass_mask = '0;
-    if (last_valid_q && last_op_q == read_op_q) begin
-      bypass_mask[last_rank_q] = 1'b1;
-    end
     for (int i = 0; i < DEPTH; i++) begin
-      if (pending_valid_q[i] && pending_op_q[i] == read_op_q) begin
+      if (pending_valid_q[i] && pending_op_q[i] == read_op) begin
         bypass_mask[pending_rank_q[i]] = 1'b1;
       end
     end
     for (int k = 0; k < CLEARS; k++) begin
-      if (staged_valid_q[k] && staged_op_q[k] == read_op_q) begin
+      if (staged_valid_q[k] && staged_op_q[k] == read_op) begin
         bypass_mask[staged_rank_q[k]] = 1'b1;
+      end
+      if (clear_valid[k] && clear_op[k] == read_op) begin
+        bypass_mask[clear_rank[k]] = 1'b1;
       end
     end
   end
 
-  assign read_row = read_data & ~bypass_mask;
+  always_ff @(posedge clk) begin
+    bypass_mask_q <= bypass_mask;
+  end
+
+  assign read_row = read_data & ~bypass_mask_q;
 
 `ifndef SYNTHESIS
   assert_queue_room : assert property (@(posedge clk) disable iff (!rst_n)

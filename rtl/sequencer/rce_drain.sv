@@ -52,13 +52,14 @@ module rce_drain
   // Completion order
   // ==========================================================================
   // Every operation is in here at most once, so OPS entries never overflow.
+  // The queue shifts towards entry 0, which is always the oldest, so that
+  // the head needs no read multiplexer.
   logic [OPS-1:0][OP_W-1:0] order_q;
-  logic [OP_W-1:0]          order_write_q;
-  logic [OP_W-1:0]          order_read_q;
   logic [OP_W:0]            order_count_q;
   logic [OP_W:0]            push_count;
-  logic [COMPLETIONS-1:0][OP_W-1:0] push_slot;
+  logic [COMPLETIONS-1:0][OP_W:0] push_slot;
   logic                     order_pop;
+  logic [OPS:0][OP_W-1:0]   order_view;
 
   // Completions are registered once more before they are pushed
   logic [COMPLETIONS-1:0]           push_valid_q;
@@ -79,28 +80,32 @@ module rce_drain
   always_comb begin
     push_count = '0;
     for (int k = 0; k < COMPLETIONS; k++) begin
-      push_slot[k] = order_write_q + push_count[OP_W-1:0];
+      push_slot[k] = order_count_q + push_count;
       push_count   = push_count + {{OP_W{1'b0}}, push_valid_q[k]};
+    end
+  end
+
+  // The pushes are placed first and the late pop only shifts the result
+  always_comb begin
+    order_view = {OP_W'(0), order_q};
+    for (int k = 0; k < COMPLETIONS; k++) begin
+      if (push_valid_q[k]) begin
+        order_view[push_slot[k]] = push_op_q[k];
+      end
     end
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      order_write_q <= '0;
-      order_read_q  <= '0;
       order_count_q <= '0;
     end else begin
-      order_write_q <= order_write_q + push_count[OP_W-1:0];
-      order_read_q  <= order_read_q + {{(OP_W-1){1'b0}}, order_pop};
       order_count_q <= order_count_q + push_count - {{OP_W{1'b0}}, order_pop};
     end
   end
 
   always_ff @(posedge clk) begin
-    for (int k = 0; k < COMPLETIONS; k++) begin
-      if (push_valid_q[k]) begin
-        order_q[push_slot[k]] <= push_op_q[k];
-      end
+    for (int i = 0; i < OPS; i++) begin
+      order_q[i] <= order_pop ? order_view[i+1] : order_view[i];
     end
   end
 
@@ -117,7 +122,7 @@ module rce_drain
   logic              line_outer;
 
   assign head_valid  = order_count_q != '0;
-  assign head_op     = order_q[order_read_q];
+  assign head_op     = order_q[0];
   assign head_failed = op_failed[head_op];
   assign head_lines  = op_lines[head_op];
   assign head_last   = line_q == head_lines;
@@ -133,6 +138,7 @@ module rce_drain
   localparam int RETURN_OUTER = 6;
 
   logic [RETURN_OUTER:0] return_busy_q;
+  logic [RETURN_OUTER:0] return_west_q;
   logic                  return_free;
 
   assign return_free = line_outer ? !return_busy_q[RETURN_OUTER] : !return_busy_q[RETURN_INNER];
@@ -165,6 +171,7 @@ module rce_drain
     if (!rst_n) begin
       line_q        <= '0;
       return_busy_q <= '0;
+      return_west_q <= '0;
     end else begin
       if (order_pop) begin
         line_q <= '0;
@@ -172,11 +179,14 @@ module rce_drain
         line_q <= line_q + 1'b1;
       end
       return_busy_q <= return_busy_q >> 1;
+      return_west_q <= return_west_q >> 1;
       if (emit_pull) begin
         if (line_outer) begin
           return_busy_q[RETURN_OUTER-1] <= 1'b1;
+          return_west_q[RETURN_OUTER-1] <= !line_slice[1];
         end else begin
           return_busy_q[RETURN_INNER-1] <= 1'b1;
+          return_west_q[RETURN_INNER-1] <= !line_slice[1];
         end
       end
     end
@@ -196,9 +206,11 @@ module rce_drain
     end
   end
 
+  // The side and cycle of every return are known from the pull, so the
+  // input register is steered by the schedule and not by the late valids.
   always_ff @(posedge clk) begin
-    if (west_drain_valid || east_drain_valid) begin
-      drain_q <= west_drain_valid ? west_drain : east_drain;
+    if (return_busy_q[1]) begin
+      drain_q <= return_west_q[1] ? west_drain : east_drain;
     end
   end
 
@@ -215,6 +227,9 @@ module rce_drain
   logic [RESULT_QUEUE-1:0]                   slot_write;
   logic [SLOT_W-1:0]                         slot_head_q;
   logic                                      res_load;
+  logic [SLOT_W:0]                           slot_count_emit;
+
+  assign slot_count_emit = slot_count_q + {{SLOT_W{1'b0}}, emit};
   logic                                      res_transfer;
 
   for (genvar k = 0; k < RESULT_QUEUE; k++) begin : g_slot
@@ -261,7 +276,8 @@ module rce_drain
                                        head_last, line_q, head_op};
         slot_tail_q                <= slot_tail_q + 1'b1;
       end
-      slot_count_q <= slot_count_q + {{SLOT_W{1'b0}}, emit} - {{SLOT_W{1'b0}}, res_load};
+      // res_ready arrives late, so it only picks one of two counts
+      slot_count_q <= res_load ? slot_count_emit - 1'b1 : slot_count_emit;
     end
   end
 
@@ -272,19 +288,31 @@ module rce_drain
   logic                   res_full_q;
   logic [DESC_FIELDS-1:0] head_desc;
 
-  assign res_transfer = res_valid && res_ready;
+  // Copies of the port registers for internal use, so that the port flops
+  // drive nothing but their pins
+  logic                   res_valid_copy_q;
+  logic                   res_last_copy_q;
+  logic [OP_W-1:0]        res_op_copy_q;
+
+  assign res_transfer = res_valid_copy_q && res_ready;
   assign res_load     = slot_filled_q[slot_head_q] && (!res_full_q || res_transfer);
   assign head_desc    = slot_desc_q[slot_head_q];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      res_full_q <= 1'b0;
-      res_valid  <= 1'b0;
-      res_desc   <= '0;
+      res_full_q       <= 1'b0;
+      res_valid        <= 1'b0;
+      res_valid_copy_q <= 1'b0;
+      res_desc         <= '0;
+      res_last_copy_q  <= 1'b0;
+      res_op_copy_q    <= '0;
     end else begin
-      res_full_q <= res_load || (res_full_q && !res_transfer);
-      res_valid  <= port_open && (res_load || (res_full_q && !res_transfer));
+      res_full_q       <= res_load || (res_full_q && !res_transfer);
+      res_valid        <= port_open && (res_load || (res_full_q && !res_transfer));
+      res_valid_copy_q <= port_open && (res_load || (res_full_q && !res_transfer));
       if (res_load) begin
+        res_last_copy_q <= head_desc[OP_W+LINE_W];
+        res_op_copy_q   <= head_desc[OP_W-1:0];
         res_desc <= {{(DESC_W-RES_FAILED-1){1'b0}},
                    head_desc[DESC_FIELDS-1],
                    head_desc[DESC_FIELDS-2 -: 2],
@@ -302,8 +330,8 @@ module rce_drain
     end
   end
 
-  assign done_valid = res_transfer && res_desc[RES_LAST];
-  assign done_op    = res_desc[RES_OP_LO +: OP_W];
+  assign done_valid = res_transfer && res_last_copy_q;
+  assign done_op    = res_op_copy_q;
 
 `ifndef SYNTHESIS
   assert_no_return_collision : assert property (@(posedge clk) disable iff (!rst_n)

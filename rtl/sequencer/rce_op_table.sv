@@ -15,13 +15,12 @@ module rce_op_table
 
   // Setup
   input  logic                             arm_valid,
-  input  logic [OP_W-1:0]                  arm_op,
+  input  logic [OPS-1:0]                   setup_target,
   input  logic [LINE_W-1:0]                arm_lines,
   input  logic                             arm_fp,
   input  logic [RANK_W-1:0]                arm_expected,
   input  logic [RANK_W:0]                  arm_count,
   input  logic                             disarm_valid,
-  input  logic [OP_W-1:0]                  disarm_op,
   input  logic                             disarm_done_valid,
   input  logic [OP_W-1:0]                  disarm_done_op,
   input  logic                             drain_done_valid,
@@ -38,6 +37,8 @@ module rce_op_table
   input  logic [WRITERS-1:0][RANK_W-1:0]   expected_rank,
   input  logic [BREAKERS-1:0]              fix_valid,
   input  logic [BREAKERS-1:0][OP_W-1:0]    fix_op,
+  input  logic [BREAKERS-1:0]              fix_check_valid,
+  input  logic [BREAKERS-1:0][RANK_W-1:0]  fix_check_rank,
   input  logic                             fix_done_valid,
   input  logic [OP_W-1:0]                  fix_done_op,
   input  logic [BREAKERS-1:0]              fail_valid,
@@ -48,6 +49,12 @@ module rce_op_table
   input  logic [CLEARS-1:0][OP_W-1:0]      clear_op,
   output logic [CLEARS-1:0]                complete_valid,
   output logic [CLEARS-1:0][OP_W-1:0]      complete_op,
+  output logic [CLEARS-1:0]                pending_valid,
+  output logic [CLEARS-1:0][OP_W-1:0]      pending_op,
+  output logic [STARTERS-1:0]              pending_start_valid,
+  output logic [STARTERS-1:0][OP_W-1:0]    pending_start_op,
+  output logic                             pending_fixup_valid,
+  output logic [OP_W-1:0]                  pending_fixup_op,
 
   // State
   output logic [OPS-1:0][1:0]              op_state,
@@ -68,35 +75,110 @@ module rce_op_table
   localparam logic [1:0] STATE_DISARMING = 2'd3;
 
   // ==========================================================================
-  // Completion events for the drain, one cycle late
+  // Rank clears, applied one cycle late
   // ==========================================================================
+  // The clears of a cycle depend on the slice grants, so they are registered
+  // before they count down the remaining ranks. Completion events for the
+  // drain follow one cycle after that.
   logic [OPS-1:0]                 complete_hit_q;
   logic [CLEARS-1:0]              clear_valid_q;
   logic [CLEARS-1:0][OP_W-1:0]    clear_op_q;
+  logic [CLEARS-1:0]              clear_valid_q2;
+  logic [CLEARS-1:0][OP_W-1:0]    clear_op_q2;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      clear_valid_q <= '0;
-      clear_op_q    <= '0;
+      clear_valid_q  <= '0;
+      clear_valid_q2 <= '0;
     end else begin
-      clear_valid_q <= clear_valid;
-      clear_op_q    <= clear_op;
+      clear_valid_q  <= clear_valid;
+      clear_valid_q2 <= clear_valid_q;
     end
   end
+
+  always_ff @(posedge clk) begin
+    clear_op_q  <= clear_op;
+    clear_op_q2 <= clear_op_q;
+  end
+
+  assign pending_valid = clear_valid_q;
+  assign pending_op    = clear_op_q;
 
   always_comb begin
     for (int k = 0; k < CLEARS; k++) begin
       logic first;
       first = 1'b1;
       for (int j = 0; j < k; j++) begin
-        if (clear_valid_q[j] && clear_op_q[j] == clear_op_q[k]) begin
+        if (clear_valid_q2[j] && clear_op_q2[j] == clear_op_q2[k]) begin
           first = 1'b0;
         end
       end
-      complete_valid[k] = clear_valid_q[k] && first && complete_hit_q[clear_op_q[k]];
-      complete_op[k]    = clear_op_q[k];
+      complete_valid[k] = clear_valid_q2[k] && first && complete_hit_q[clear_op_q2[k]];
+      complete_op[k]    = clear_op_q2[k];
     end
   end
+
+  // ==========================================================================
+  // Packet events, applied one cycle late
+  // ==========================================================================
+  // Starts, ends, breaks and expected ranks follow the slice grants, so they
+  // are registered before they reach the 64 rows. Readers of the table see
+  // the pending events and treat an operation that has one as changing. A
+  // parked packet that breaks sets fix when its rank is the expected rank
+  // at the time the event is applied, as the rank was when it broke.
+  logic [STARTERS-1:0]            start_valid_q;
+  logic [STARTERS-1:0][OP_W-1:0]  start_op_q;
+  logic [STARTERS-1:0]            start_lock_q;
+  logic [STARTERS-1:0]            unlock_valid_q;
+  logic [STARTERS-1:0][OP_W-1:0]  unlock_op_q;
+  logic [WRITERS-1:0]             expected_valid_q;
+  logic [WRITERS-1:0][OP_W-1:0]   expected_op_q;
+  logic [WRITERS-1:0][RANK_W-1:0] expected_rank_q;
+  logic [BREAKERS-1:0]            fix_valid_q;
+  logic [BREAKERS-1:0][OP_W-1:0]  fix_op_q;
+  logic [BREAKERS-1:0]            fix_check_valid_q;
+  logic [BREAKERS-1:0][RANK_W-1:0] fix_check_rank_q;
+  logic [BREAKERS-1:0]            fail_valid_q;
+  logic [BREAKERS-1:0][OP_W-1:0]  fail_op_q;
+  logic                           fix_done_valid_q;
+  logic [OP_W-1:0]                fix_done_op_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      start_valid_q     <= '0;
+      unlock_valid_q    <= '0;
+      expected_valid_q  <= '0;
+      fix_valid_q       <= '0;
+      fix_check_valid_q <= '0;
+      fail_valid_q      <= '0;
+      fix_done_valid_q  <= 1'b0;
+    end else begin
+      start_valid_q     <= start_valid;
+      unlock_valid_q    <= unlock_valid;
+      expected_valid_q  <= expected_valid;
+      fix_valid_q       <= fix_valid;
+      fix_check_valid_q <= fix_check_valid;
+      fail_valid_q      <= fail_valid;
+      fix_done_valid_q  <= fix_done_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    start_op_q       <= start_op;
+    start_lock_q     <= start_lock;
+    unlock_op_q      <= unlock_op;
+    expected_op_q    <= expected_op;
+    expected_rank_q  <= expected_rank;
+    fix_op_q         <= fix_op;
+    fix_check_rank_q <= fix_check_rank;
+    fail_op_q        <= fail_op;
+    fix_done_op_q    <= fix_done_op;
+  end
+
+  assign pending_start_valid = start_valid_q;
+  assign pending_start_op    = start_op_q;
+  assign pending_fixup_valid = fix_done_valid_q;
+  assign pending_fixup_op    = fix_done_op_q;
 
   // ==========================================================================
   // Per-operation update
@@ -120,8 +202,8 @@ module rce_op_table
     logic            final_next;
 
     always_comb begin
-      arm_hit      = arm_valid && arm_op == OP_W'(i);
-      disarm_hit   = disarm_valid && disarm_op == OP_W'(i) && op_state[i] == STATE_ARMED;
+      arm_hit      = arm_valid && setup_target[i];
+      disarm_hit   = disarm_valid && setup_target[i] && op_state[i] == STATE_ARMED;
       idle_hit     = (disarm_done_valid && disarm_done_op == OP_W'(i))
                   || (drain_done_valid && drain_done_op == OP_W'(i));
 
@@ -129,35 +211,36 @@ module rce_op_table
       first_clear = 1'b0;
       lock_clear  = 1'b0;
       for (int k = 0; k < STARTERS; k++) begin
-        if (start_valid[k] && start_op[k] == OP_W'(i)) begin
-          lock_set    = lock_set | start_lock[k];
+        if (start_valid_q[k] && start_op_q[k] == OP_W'(i)) begin
+          lock_set    = lock_set | start_lock_q[k];
           first_clear = 1'b1;
         end
-        lock_clear = lock_clear | (unlock_valid[k] && unlock_op[k] == OP_W'(i));
+        lock_clear = lock_clear | (unlock_valid_q[k] && unlock_op_q[k] == OP_W'(i));
       end
 
       fix_set  = 1'b0;
       fail_set = 1'b0;
       for (int k = 0; k < BREAKERS; k++) begin
-        fix_set  = fix_set | (fix_valid[k] && fix_op[k] == OP_W'(i));
-        fail_set = fail_set | (fail_valid[k] && fail_op[k] == OP_W'(i));
+        if (fix_op_q[k] == OP_W'(i)) begin
+          fix_set = fix_set | fix_valid_q[k]
+                  | (fix_check_valid_q[k] && fix_check_rank_q[k] == op_expected[i]);
+        end
+        fail_set = fail_set | (fail_valid_q[k] && fail_op_q[k] == OP_W'(i));
       end
-      fix_clear = fix_done_valid && fix_done_op == OP_W'(i);
+      fix_clear = fix_done_valid_q && fix_done_op_q == OP_W'(i);
 
       expected_hit  = 1'b0;
       expected_next = op_expected[i];
       for (int k = 0; k < WRITERS; k++) begin
-        if (expected_valid[k] && expected_op[k] == OP_W'(i)) begin
+        if (expected_valid_q[k] && expected_op_q[k] == OP_W'(i)) begin
           expected_hit  = 1'b1;
-          expected_next = expected_rank[k];
+          expected_next = expected_rank_q[k];
         end
       end
 
-      // The clears arrive late in the cycle, so every possible result is
-      // formed from the register and the count only selects one.
       decrement = '0;
       for (int k = 0; k < CLEARS; k++) begin
-        if (clear_valid[k] && clear_op[k] == OP_W'(i)) begin
+        if (clear_valid_q[k] && clear_op_q[k] == OP_W'(i)) begin
           decrement = decrement + 1'b1;
         end
       end
@@ -227,8 +310,10 @@ module rce_op_table
         if (expected_hit) begin
           op_expected[i] <= expected_next;
         end
-        op_remaining[i] <= remaining_next;
-        op_final[i]     <= final_next;
+        if (op_state[i] == STATE_ARMED) begin
+          op_remaining[i] <= remaining_next;
+          op_final[i]     <= final_next;
+        end
       end
     end
 
@@ -244,7 +329,7 @@ module rce_op_table
 `ifndef SYNTHESIS
   for (genvar k = 0; k < CLEARS; k++) begin : g_check
     assert_clear_armed : assert property (@(posedge clk) disable iff (!rst_n)
-      clear_valid[k] |-> op_state[clear_op[k]] == STATE_ARMED && op_remaining[clear_op[k]] != '0);
+      clear_valid_q[k] |-> op_state[clear_op_q[k]] == STATE_ARMED && op_remaining[clear_op_q[k]] != '0);
   end
 `endif
 

@@ -31,6 +31,7 @@ module rce_park_index
   input  logic                            remove_valid,
   input  logic [OP_W-1:0]                 remove_op,
   output logic [5:0]                      removed_count,
+  output logic [OP_W-1:0]                 removed_op,
   output logic [RANK_W-1:0]               removed_rank,
 
   // Duplicate lookups
@@ -99,11 +100,13 @@ module rce_park_index
     event_op_q        <= expected_op;
     event_rank_q      <= expected_rank;
     completed_entry_q <= write_entry;
-    completed_op_q    <= op_q[write_entry];
-    completed_rank_q  <= rank_q[write_entry];
   end
 
-  assign completed_ready = op_expected[completed_op_q] == completed_rank_q;
+  // An entry keeps its operation and rank while it is valid, so they are
+  // read after the write entry has been registered.
+  assign completed_op_q   = op_q[completed_entry_q];
+  assign completed_rank_q = rank_q[completed_entry_q];
+  assign completed_ready  = op_expected[completed_op_q] == completed_rank_q;
 
   // ==========================================================================
   // Entries
@@ -184,21 +187,26 @@ module rce_park_index
     .index (first_eligible)
   );
 
+  // An eligible entry is complete, and an entry allocated again is not, so
+  // the registered fields stay those of the entry while it is eligible.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       candidate_q       <= 1'b0;
       candidate_entry_q <= '0;
+      candidate_op      <= '0;
+      candidate_rank    <= '0;
+      candidate_source  <= '0;
     end else begin
       candidate_q       <= eligible != '0;
       candidate_entry_q <= first_eligible;
+      candidate_op      <= op_q[first_eligible];
+      candidate_rank    <= rank_q[first_eligible];
+      candidate_source  <= source_q[first_eligible];
     end
   end
 
   assign candidate_valid  = candidate_q && eligible[candidate_entry_q];
   assign candidate_entry  = candidate_entry_q;
-  assign candidate_op     = op_q[candidate_entry_q];
-  assign candidate_rank   = rank_q[candidate_entry_q];
-  assign candidate_source = source_q[candidate_entry_q];
 
   // ==========================================================================
   // Lookups and counts
@@ -212,20 +220,33 @@ module rce_park_index
       end
     end
   end
-  logic [4:0] removed_first;
+  // Removals are counted one cycle later, from a register
+  logic [4:0]         removed_first;
+  logic [ENTRIES-1:0] removing_q;
 
   rce_first_set #(.WIDTH(ENTRIES)) u_removed (
     .bits  (removing),
     .index (removed_first)
   );
 
-  assign removed_rank = rank_q[removed_first];
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      removing_q <= '0;
+    end else begin
+      removing_q <= removing;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    removed_op   <= remove_op;
+    removed_rank <= rank_q[removed_first];
+  end
 
   always_comb begin
     removed_count = '0;
     used          = '0;
     for (int e = 0; e < ENTRIES; e++) begin
-      removed_count = removed_count + {5'd0, removing[e]};
+      removed_count = removed_count + {5'd0, removing_q[e]};
       used          = used + {5'd0, valid_q[e]};
     end
   end

@@ -17,23 +17,38 @@ module rce_port_context
   input  logic [LINE_W-1:0]             head_line,
   input  logic                          head_last,
   input  logic                          head_fp,
-  input  logic                          head_malformed,
-  input  logic [SOURCES-1:0]            head_rank_onehot,
   output logic                          pop,
 
-  // Operation of the head
-  input  logic [1:0]                    head_op_state,
-  input  logic                          head_op_fp,
-  input  logic [LINE_W-1:0]             head_op_lines,
-  input  logic [RANK_W-1:0]             head_op_expected,
-  input  logic                          head_op_fix,
-  input  logic                          head_op_final,
-  input  logic                          head_op_failed,
-  input  logic                          head_op_first,
-  input  logic [RANK_W-1:0]             context_op_expected,
+  // Entry behind the head
+  input  logic                          next_valid,
+  input  logic [OP_W-1:0]               next_op,
+  input  logic [RANK_W-1:0]             next_rank,
+  input  logic [LINE_W-1:0]             next_line,
+  input  logic                          next_last,
+
+  // Control fields of the head and of the entry behind it next cycle
+  input  logic [BEAT_W-1:DATA_W]        head_control_next,
+  input  logic [BEAT_W-1:DATA_W]        next_control_next,
+
+  // Operation of the entry being judged
+  output logic [OP_W-1:0]               judge_op_next,
+  output logic [OP_W-1:0]               judge_op,
+  output logic [RANK_W-1:0]             judge_rank,
+  input  logic [1:0]                    look_state,
+  input  logic                          look_fp,
+  input  logic [LINE_W-1:0]             look_lines,
+  input  logic [RANK_W-1:0]             look_expected,
+  input  logic                          look_fix,
+  input  logic                          look_final,
+  input  logic                          look_two_left,
+  input  logic                          look_failed,
+  input  logic                          look_first,
+  input  logic                          look_duplicate,
+  input  logic                          touch_head,
+  input  logic                          touch_kept,
+  input  logic                          touch_next,
 
   // Shared resources
-  input  logic                          duplicate,
   input  logic                          yield,
   input  logic                          admit_ok,
   input  logic                          job_ok,
@@ -81,6 +96,7 @@ module rce_port_context
 
   // Events
   output logic                          clear_valid,
+  output logic                          clean_end,
   output logic                          clear_early,
   output logic [OP_W-1:0]               clear_op,
   output logic [RANK_W-1:0]             clear_rank,
@@ -91,6 +107,8 @@ module rce_port_context
   output logic                          expected_valid,
   output logic [RANK_W-1:0]             expected_rank,
   output logic                          fix_valid,
+  output logic                          fix_check_valid,
+  output logic [RANK_W-1:0]             fix_check_rank,
   output logic                          fail_valid,
   output logic                          job_take,
   output logic                          job_done,
@@ -110,7 +128,8 @@ module rce_port_context
     CTX_DROP  = 2'd3
   } context_state_t;
 
-  localparam logic [1:0] STATE_ARMED = 2'd1;
+  localparam logic [1:0] STATE_ARMED    = 2'd1;
+  localparam logic [1:0] STATE_DRAINING = 2'd2;
 
   context_state_t    state_q;
   context_state_t    state_next;
@@ -124,6 +143,7 @@ module rce_port_context
   logic              capture_q;
   logic [1:0]        job_q;
   logic [4:0]        entry_q;
+  logic              in_head;
 
   // ==========================================================================
   // Row copy
@@ -131,7 +151,6 @@ module rce_port_context
   logic               row_pending;
   logic               row_valid;
   logic [OP_W-1:0]    row_op;
-  logic [SOURCES-1:0] row_early;
   logic [SOURCES-1:0] early_mask;
   logic [SOURCES-1:0] row_stored;
   logic               row_have_head;
@@ -157,17 +176,175 @@ module rce_port_context
     .early_mask      (early_mask)
   );
 
-  assign row_early = row_stored & ~early_mask;
 
   assign row_have_head    = row_valid && row_op == head_op;
   assign row_have_context = row_valid && row_op == op_q;
 
   // ==========================================================================
-  // Head judgement
+  // Verdicts
   // ==========================================================================
-  logic head_armed;
-  logic head_rank_low;
-  logic head_rank_expected;
+  // A head is judged in the cycle before it acts, from registered state.
+  // The entry behind the head is judged every cycle, so that it can act as
+  // soon as the head leaves. A verdict is dropped when anything that it
+  // read changes, except for the end of this port's own packet, whose
+  // effect on the operation is applied to the verdict directly.
+  typedef struct packed {
+    logic              drop;
+    logic [2:0]        kind;
+    logic              sum;
+    logic              park;
+    logic              needs_row;
+    logic              armed;
+    logic              capture;
+    logic              first;
+    logic              ends;
+    logic              last_ok;
+    logic [LINE_W-1:0] lines;
+    logic              fp;
+  } verdict_t;
+
+  function automatic verdict_t judge(
+    input logic               malformed,
+    input logic [RANK_W-1:0]  rank,
+    input logic [LINE_W-1:0]  line,
+    input logic               last,
+    input logic               fp,
+    input logic [SOURCES-1:0] rank_onehot,
+    input logic [1:0]         op_state,
+    input logic               op_fp,
+    input logic [LINE_W-1:0]  op_lines,
+    input logic [RANK_W-1:0]  op_expected,
+    input logic               op_fix,
+    input logic               op_final,
+    input logic               op_failed,
+    input logic               op_first,
+    input logic               duplicate,
+    input logic               have_row,
+    input logic [SOURCES-1:0] stored_row,
+    input logic               disarm_hit);
+    verdict_t v;
+    v           = '0;
+    v.kind      = ERR_MALFORMED;
+    v.armed     = op_state == STATE_ARMED && !disarm_hit;
+    v.capture   = op_final && !op_failed;
+    v.first     = op_first;
+    v.ends      = last || op_lines == '0;
+    v.last_ok   = last == (op_lines == '0);
+    v.lines     = op_lines;
+    v.fp        = op_fp;
+    if (malformed) begin
+      v.drop = 1'b1;
+      v.kind = ERR_MALFORMED;
+    end else if (line != '0) begin
+      v.drop = 1'b1;
+      v.kind = ERR_SEQUENCE;
+    end else if (!v.armed) begin
+      v.drop = 1'b1;
+      v.kind = ERR_NOT_ARMED;
+    end else if (fp != op_fp) begin
+      v.drop = 1'b1;
+      v.kind = ERR_DTYPE;
+    end else if (op_fix) begin
+      v.drop = 1'b0;
+    end else if (rank < op_expected) begin
+      v.drop = 1'b1;
+      v.kind = ERR_RANK;
+    end else if (rank == op_expected) begin
+      v.needs_row = v.ends;
+      if (duplicate) begin
+        v.drop = 1'b1;
+        v.kind = ERR_DUPLICATE;
+      end else begin
+        v.sum = 1'b1;
+      end
+    end else begin
+      v.needs_row = 1'b1;
+      if (!have_row) begin
+        v.drop = 1'b0;
+      end else if ((stored_row & rank_onehot) == '0) begin
+        v.drop = 1'b1;
+        v.kind = ERR_RANK;
+      end else if (duplicate) begin
+        v.drop = 1'b1;
+        v.kind = ERR_DUPLICATE;
+      end else begin
+        v.park = 1'b1;
+      end
+    end
+    return v;
+  endfunction
+
+  verdict_t          verdict_q;
+  logic              verdict_valid_q;
+  logic              judge_head_q;
+  logic              judge_head_d;
+  verdict_t          verdict_plain;
+  verdict_t          verdict_after_end;
+  logic              own_end_hits;
+
+  logic              item_malformed;
+  logic [OP_W-1:0]   item_op;
+  logic [RANK_W-1:0] item_rank;
+  logic [LINE_W-1:0] item_line;
+  logic              item_last;
+  logic              item_fp;
+  logic [SOURCES-1:0] item_rank_onehot;
+  logic              item_disarm;
+  logic              item_have_row;
+
+  logic judge_head;
+
+  assign judge_head = judge_head_q;
+
+  // The fields of the entry to judge are registered, chosen by the next
+  // value of judge_head_q, so that the lookups start from flops.
+  logic [BEAT_W-1:DATA_W] item_next;
+  logic [BEAT_W-1:DATA_W] item_q;
+
+  assign item_next = judge_head_d ? head_control_next : next_control_next;
+
+  always_ff @(posedge clk) begin
+    item_q           <= item_next;
+    item_rank_onehot <= SOURCES'(1) << item_next[BEAT_RANK_LO +: RANK_W];
+  end
+
+  assign item_malformed = item_q[BEAT_MALFORMED];
+  assign item_op        = item_q[BEAT_OP_LO +: OP_W];
+  assign item_rank      = item_q[BEAT_RANK_LO +: RANK_W];
+  assign item_line      = item_q[BEAT_LINE_LO +: LINE_W];
+  assign item_last      = item_q[BEAT_LAST];
+  assign item_fp        = item_q[BEAT_FP];
+  assign judge_op_next  = item_next[BEAT_OP_LO +: OP_W];
+  assign judge_op       = item_op;
+  assign judge_rank     = item_rank;
+
+
+  assign item_disarm   = disarm_valid && disarm_op == item_op;
+  assign item_have_row = row_valid && row_op == item_op;
+
+  // The own packet's end moves the expected rank, clears first and takes
+  // one rank from the count, which can complete the operation. A break of
+  // another packet of the operation in the same cycle stales the verdict.
+  logic [RANK_W-1:0] bypass_expected;
+  logic              issue_end;
+
+  assign own_end_hits = issue_end && clear_op == item_op;
+
+  always_comb begin
+    verdict_plain = judge(item_malformed, item_rank, item_line, item_last, item_fp,
+                          item_rank_onehot, look_state, look_fp, look_lines, look_expected,
+                          look_fix, look_final, look_failed, look_first, look_duplicate,
+                          item_have_row, row_stored, item_disarm);
+    verdict_after_end = judge(item_malformed, item_rank, item_line, item_last, item_fp,
+                              item_rank_onehot, look_final ? STATE_DRAINING : look_state,
+                              look_fp, look_lines, bypass_expected, look_fix, look_two_left,
+                              look_failed, 1'b0, look_duplicate, item_have_row, row_stored,
+                              item_disarm);
+  end
+
+  // ==========================================================================
+  // Head judgement in use
+  // ==========================================================================
   logic head_capture;
   logic head_ends;
   logic head_last_ok;
@@ -176,62 +353,29 @@ module rce_port_context
   logic judge_sum;
   logic judge_park;
   logic judge_needs_row;
+  logic head_disarm;
   logic start_grant;
 
-  assign head_armed         = head_op_state == STATE_ARMED
-                           && !(disarm_valid && disarm_op == head_op);
-  assign head_rank_low      = head_rank < head_op_expected;
-  assign head_rank_expected = head_rank == head_op_expected;
-  assign head_capture       = head_op_final && !head_op_failed;
-  assign head_last_ok       = head_last == (head_op_lines == '0);
-  assign head_ends          = head_last || head_op_lines == '0;
+  assign head_capture    = verdict_q.capture;
+  assign head_ends       = verdict_q.ends;
+  assign head_last_ok    = verdict_q.last_ok;
+  assign judge_drop      = verdict_q.drop;
+  assign judge_kind      = verdict_q.kind;
+  assign judge_sum       = verdict_q.sum;
+  assign judge_park      = verdict_q.park;
+  assign judge_needs_row = verdict_q.needs_row;
 
-  always_comb begin
-    judge_drop      = 1'b0;
-    judge_kind      = ERR_MALFORMED;
-    judge_sum       = 1'b0;
-    judge_park      = 1'b0;
-    judge_needs_row = 1'b0;
-    if (head_malformed) begin
-      judge_drop = 1'b1;
-      judge_kind = ERR_MALFORMED;
-    end else if (head_line != '0) begin
-      judge_drop = 1'b1;
-      judge_kind = ERR_SEQUENCE;
-    end else if (!head_armed) begin
-      judge_drop = 1'b1;
-      judge_kind = ERR_NOT_ARMED;
-    end else if (head_fp != head_op_fp) begin
-      judge_drop = 1'b1;
-      judge_kind = ERR_DTYPE;
-    end else if (head_op_fix) begin
-      judge_drop = 1'b0;
-    end else if (head_rank_low) begin
-      judge_drop = 1'b1;
-      judge_kind = ERR_RANK;
-    end else if (head_rank_expected) begin
-      judge_needs_row = head_ends;
-      if (duplicate) begin
-        judge_drop = 1'b1;
-        judge_kind = ERR_DUPLICATE;
-      end else begin
-        judge_sum = 1'b1;
-      end
-    end else begin
-      judge_needs_row = 1'b1;
-      if (!row_have_head) begin
-        judge_drop = 1'b0;
-      end else if ((row_stored & head_rank_onehot) == '0) begin
-        judge_drop = 1'b1;
-        judge_kind = ERR_RANK;
-      end else if (duplicate) begin
-        judge_drop = 1'b1;
-        judge_kind = ERR_DUPLICATE;
-      end else begin
-        judge_park = 1'b1;
-      end
-    end
+  // The operation of a DISARM is held for cycles before the command is
+  // valid, so its comparisons with the head and the context are registered.
+  logic head_target_q;
+  logic context_target_q;
+
+  always_ff @(posedge clk) begin
+    head_target_q    <= pop ? disarm_op == next_op : disarm_op == head_op;
+    context_target_q <= in_head ? disarm_op == head_op : disarm_op == op_q;
   end
+
+  assign head_disarm = disarm_valid && head_target_q;
 
   // ==========================================================================
   // Beat check in a packet
@@ -241,9 +385,52 @@ module rce_port_context
   logic beat_accept;
   logic beat_break;
 
-  assign beat_match   = head_valid && head_op == op_q && head_rank == rank_q
-                     && {1'b0, head_line} == line_q;
-  assign beat_last_ok = head_last == (line_q[LINE_W-1:0] == lines_q);
+  // The checks of the beat at the head are made in the cycle before, for
+  // the entry behind the head if the head leaves and for the head if it
+  // stays. A beat that enters an empty queue is checked in its first cycle.
+  logic              check_known_q;
+  logic              check_follows_q;
+  logic              check_last_ok_q;
+  logic [OP_W-1:0]   ahead_op;
+  logic [RANK_W-1:0] ahead_rank;
+  logic [LINE_W:0]   ahead_line;
+  logic [LINE_W-1:0] ahead_lines;
+  logic [LINE_W:0]   stay_line;
+  logic [LINE_W-1:0] stay_lines;
+  logic              next_follows;
+  logic              next_last_ok;
+  logic              head_follows;
+  logic              head_stay_last_ok;
+
+  assign ahead_op    = (state_q == CTX_HEAD) ? head_op : op_q;
+  assign ahead_rank  = (state_q == CTX_HEAD) ? head_rank : rank_q;
+  assign ahead_line  = ((state_q == CTX_HEAD) ? {1'b0, head_line} : line_q) + 1'b1;
+  assign ahead_lines = (state_q == CTX_HEAD) ? verdict_q.lines : lines_q;
+  assign stay_line   = (state_q == CTX_HEAD) ? '0 : line_q;
+  assign stay_lines  = ahead_lines;
+
+  assign next_follows      = next_op == ahead_op && next_rank == ahead_rank
+                          && {1'b0, next_line} == ahead_line;
+  assign next_last_ok      = next_last == (ahead_line[LINE_W-1:0] == ahead_lines);
+  assign head_follows      = (state_q == CTX_HEAD)
+                          || (head_op == op_q && head_rank == rank_q);
+  assign head_stay_last_ok = head_last == (stay_line[LINE_W-1:0] == stay_lines);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      check_known_q <= 1'b0;
+    end else begin
+      check_known_q <= pop ? next_valid : head_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    check_follows_q <= pop ? next_follows : (head_follows && {1'b0, head_line} == stay_line);
+    check_last_ok_q <= pop ? next_last_ok : head_stay_last_ok;
+  end
+
+  assign beat_match   = check_known_q && check_follows_q;
+  assign beat_last_ok = check_last_ok_q;
 
   logic in_packet;
   logic park_line0_break;
@@ -251,24 +438,23 @@ module rce_port_context
   assign in_packet        = state_q == CTX_ISSUE || state_q == CTX_PARK;
   assign beat_accept      = in_packet && beat_match && beat_last_ok;
   assign park_line0_break = state_q == CTX_PARK && beat_match && line_q == '0 && !beat_last_ok;
-  assign beat_break       = in_packet && head_valid && !(beat_match && beat_last_ok) && !park_line0_break;
+  assign beat_break       = in_packet && check_known_q && !(beat_match && beat_last_ok) && !park_line0_break;
 
   logic context_cut;
   assign context_cut = (state_q == CTX_ISSUE || state_q == CTX_PARK)
-                    && disarm_valid && disarm_op == op_q;
+                    && disarm_valid && context_target_q;
 
   // ==========================================================================
   // Requests
   // ==========================================================================
-  logic in_head;
-  assign in_head = state_q == CTX_HEAD && head_valid;
+  assign in_head = state_q == CTX_HEAD && head_valid && verdict_valid_q;
 
-  assign park_request = in_head && judge_park && admit_ok && !yield;
+  assign park_request = in_head && judge_park && admit_ok && !yield && !head_disarm;
 
   always_comb begin
     issue_request = 1'b0;
     if (in_head) begin
-      issue_request = judge_sum && admit_ok && !yield
+      issue_request = judge_sum && admit_ok && !yield && !head_disarm
                    && (!head_capture || job_ok)
                    && (!head_ends || row_have_head);
     end else if (state_q == CTX_ISSUE && !context_cut) begin
@@ -279,7 +465,7 @@ module rce_port_context
   assign issue_slice   = head_op[1:0] + head_line[1:0];
   assign issue_addr    = {head_op, head_line[2]};
   assign issue_fp      = (state_q == CTX_HEAD) ? head_fp : fp_q;
-  assign issue_kind    = (state_q == CTX_HEAD) ? (head_op_first ? KIND_FIRST : KIND_ADD) : kind_q;
+  assign issue_kind    = (state_q == CTX_HEAD) ? (verdict_q.first ? KIND_FIRST : KIND_ADD) : kind_q;
   assign issue_capture = (state_q == CTX_HEAD) ? head_capture : capture_q;
   assign issue_entry   = {head_line[2], (state_q == CTX_HEAD) ? job_id : job_q};
 
@@ -288,7 +474,7 @@ module rce_port_context
   assign park_write_last    = head_last;
 
   assign row_request    = !row_pending && !row_return
-                       && ((in_head && head_armed && judge_needs_row && !row_have_head)
+                       && ((in_head && verdict_q.armed && judge_needs_row && !row_have_head)
                         || (state_q == CTX_ISSUE && !row_have_context));
   assign row_request_op = (state_q == CTX_HEAD) ? head_op : op_q;
 
@@ -297,23 +483,30 @@ module rce_port_context
   // ==========================================================================
   // Events
   // ==========================================================================
-  logic [RANK_W-1:0] end_rank;
+  logic [RANK_W-1:0]  end_rank;
   logic [SOURCES-1:0] end_row;
-  logic [RANK_W-1:0]  end_expected;
+  logic [SOURCES-1:0] end_early;
+  logic               early_other;
 
   assign end_rank = (state_q == CTX_HEAD) ? head_rank : rank_q;
 
   always_comb begin
-    end_row = row_early;
-    end_row[end_rank] = 1'b0;
+    end_row              = row_stored;
+    end_row[end_rank]    = 1'b0;
+    end_early            = early_mask;
+    end_early[end_rank]  = 1'b0;
   end
+
+  // The next expected rank is taken from the copy without this cycle's
+  // breaks. When another packet of the operation breaks in the same cycle,
+  // the end asks for the expected rank to be recomputed instead.
+  assign early_other = end_early != '0;
 
   rce_first_set #(.WIDTH(SOURCES)) u_next_expected (
     .bits  (end_row),
-    .index (end_expected)
+    .index (bypass_expected)
   );
 
-  logic issue_end;
   logic issue_break;
   logic park_break;
 
@@ -327,6 +520,7 @@ module rce_port_context
 
   always_comb begin
     clear_valid    = issue_end || issue_break || park_break;
+    clean_end      = issue_end;
     clear_early    = (state_q == CTX_ISSUE && !context_cut && beat_break) || park_break;
     clear_op       = (state_q == CTX_HEAD) ? head_op : op_q;
     clear_rank     = end_rank;
@@ -336,11 +530,13 @@ module rce_port_context
     start_op       = head_op;
 
     unlock_valid   = (issue_end || issue_break) && state_q == CTX_ISSUE;
-    expected_valid = (issue_end || issue_break)
+    expected_valid = (issue_end || issue_break) && !early_other
                   && (state_q == CTX_HEAD || row_have_context);
-    expected_rank  = end_expected;
+    expected_rank  = bypass_expected;
     fix_valid      = (issue_break && state_q == CTX_ISSUE && !row_have_context)
-                  || (park_break && rank_q == context_op_expected);
+                  || ((issue_end || issue_break) && early_other);
+    fix_check_valid = park_break;
+    fix_check_rank  = rank_q;
     fail_valid     = issue_break || park_break;
 
     job_take       = start_grant && head_capture;
@@ -379,8 +575,7 @@ module rce_port_context
   // Pop and next state
   // ==========================================================================
   logic drop_follow;
-  assign drop_follow = state_q == CTX_DROP && head_valid && head_op == op_q
-                    && head_rank == rank_q && {1'b0, head_line} == line_q;
+  assign drop_follow = state_q == CTX_DROP && beat_match;
 
   assign pop = (in_head && judge_drop)
             || (issue_grant && (start_grant || state_q == CTX_ISSUE))
@@ -426,7 +621,7 @@ module rce_port_context
           if (drop_follow) begin
             state_next = head_last ? CTX_HEAD : CTX_DROP;
             line_next  = line_q + 1'b1;
-          end else if (head_valid) begin
+          end else if (check_known_q) begin
             state_next = CTX_HEAD;
           end
         end
@@ -448,18 +643,62 @@ module rce_port_context
       if (in_head) begin
         op_q    <= head_op;
         rank_q  <= head_rank;
-        lines_q <= head_op_lines;
+        lines_q <= verdict_q.lines;
       end
     end
   end
 
   always_ff @(posedge clk) begin
     if (in_head) begin
-      fp_q      <= head_op_fp;
-      kind_q    <= head_op_first ? KIND_FIRST : KIND_ADD;
+      fp_q      <= verdict_q.fp;
+      kind_q    <= verdict_q.first ? KIND_FIRST : KIND_ADD;
       capture_q <= head_capture;
       job_q     <= job_id;
       entry_q   <= park_entry;
+    end
+  end
+
+  // ==========================================================================
+  // Verdict register
+  // ==========================================================================
+  // A verdict survives only while its entry stays at the head and nothing
+  // that it read has changed, so it always equals a fresh judgement.
+  logic own_touch;
+
+  assign own_touch = row_return || (clear_valid && !issue_end);
+
+  // The choice of the entry to judge drives wide multiplexers, so it is
+  // kept in a register of its own, equal to state_q == CTX_HEAD and no
+  // verdict.
+  logic verdict_valid_d;
+
+  always_comb begin
+    if (pop) begin
+      verdict_valid_d = next_valid && !touch_next && !own_touch;
+    end else begin
+      verdict_valid_d = state_q == CTX_HEAD && head_valid && !own_touch
+                     && (judge_head ? !touch_head : !touch_kept);
+    end
+  end
+
+  assign judge_head_d = state_next == CTX_HEAD && !verdict_valid_d;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      verdict_valid_q <= 1'b0;
+      judge_head_q    <= 1'b1;
+    end else begin
+      verdict_valid_q <= verdict_valid_d;
+      judge_head_q    <= judge_head_d;
+    end
+  end
+
+
+  always_ff @(posedge clk) begin
+    if (pop && own_end_hits) begin
+      verdict_q <= verdict_after_end;
+    end else if (pop || judge_head) begin
+      verdict_q <= verdict_plain;
     end
   end
 
@@ -469,5 +708,16 @@ module rce_port_context
   assign context_rank  = rank_q;
   assign context_lines = lines_q;
   assign context_fp    = fp_q;
+
+`ifndef SYNTHESIS
+  assert_judge_head : assert property (@(posedge clk) disable iff (!rst_n)
+    judge_head_q == (state_q == CTX_HEAD && !verdict_valid_q));
+  assert_judge_item_head : assert property (@(posedge clk) disable iff (!rst_n)
+    judge_head_q && head_valid |-> item_op == head_op && item_rank == head_rank
+                                && item_line == head_line && item_last == head_last);
+  assert_judge_item_next : assert property (@(posedge clk) disable iff (!rst_n)
+    !judge_head_q && next_valid |-> item_op == next_op && item_rank == next_rank
+                                 && item_line == next_line && item_last == next_last);
+`endif
 
 endmodule

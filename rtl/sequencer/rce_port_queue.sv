@@ -15,8 +15,11 @@ module rce_port_queue
   input  logic              pop,
   output logic              head_valid,
   output logic [BEAT_W-1:0] head_beat,
-  output logic [OPS-1:0]    head_op_onehot,
-  output logic [SOURCES-1:0] head_rank_onehot,
+
+  output logic              next_valid,
+  output logic [BEAT_W-1:DATA_W] next_control,
+  output logic [BEAT_W-1:DATA_W] head_control_next,
+  output logic [BEAT_W-1:DATA_W] next_control_next,
 
   output logic              credit
 );
@@ -24,9 +27,13 @@ module rce_port_queue
   // ==========================================================================
   // Storage
   // ==========================================================================
+  localparam int CONTROL_W = BEAT_W - DATA_W;
+  localparam int COUNT_W   = $clog2(QUEUE_DEPTH) + 1;
+
   logic [QUEUE_DEPTH-1:0]             write_select_q;
   logic [QUEUE_DEPTH-1:0]             read_select_q;
-  logic [$clog2(QUEUE_DEPTH):0]       count_q;
+  logic [COUNT_W-1:0]                 count_q;
+  logic [COUNT_W-1:0]                 count_d;
   logic [QUEUE_DEPTH-1:0][BEAT_W-1:0] entry_q;
   logic [QUEUE_DEPTH-1:0]             entry_clk;
 
@@ -63,58 +70,67 @@ module rce_port_queue
       if (pop) begin
         read_select_q <= {read_select_q[QUEUE_DEPTH-2:0], read_select_q[QUEUE_DEPTH-1]};
       end
-      count_q <= count_q + {{$clog2(QUEUE_DEPTH){1'b0}}, in_valid} - {{$clog2(QUEUE_DEPTH){1'b0}}, pop};
+      count_q <= count_d;
       credit  <= pop;
     end
   end
 
   // ==========================================================================
-  // Head
+  // Head and the entry behind it
   // ==========================================================================
-  // The control fields of the head are kept in their own register, so that
-  // the order check does not wait for the entry multiplexer.
-  localparam int CONTROL_W = BEAT_W - DATA_W;
-
-  logic [QUEUE_DEPTH-1:0]  next_select;
-  logic [CONTROL_W-1:0]    next_control;
+  // The control fields of the head and of the entry behind it are kept in
+  // registers of their own, so that the order check does not wait for the
+  // entry multiplexers.
+  logic [QUEUE_DEPTH-1:0]  after_select;
   logic [CONTROL_W-1:0]    control_q;
+  logic [CONTROL_W-1:0]    after_control;
   logic [DATA_W-1:0]       head_data;
 
-  assign next_select = {read_select_q[QUEUE_DEPTH-2:0], read_select_q[QUEUE_DEPTH-1]};
+  assign after_select = {read_select_q[QUEUE_DEPTH-3:0], read_select_q[QUEUE_DEPTH-1:QUEUE_DEPTH-2]};
 
   always_comb begin
-    head_data = '0;
-    next_control = '0;
+    head_data     = '0;
+    after_control = '0;
     for (int i = 0; i < QUEUE_DEPTH; i++) begin
-      head_data = head_data | (entry_q[i][DATA_W-1:0] & {DATA_W{read_select_q[i]}});
-      next_control = next_control | (entry_q[i][BEAT_W-1:DATA_W] & {CONTROL_W{next_select[i]}});
+      head_data     = head_data | (entry_q[i][DATA_W-1:0] & {DATA_W{read_select_q[i]}});
+      after_control = after_control | (entry_q[i][BEAT_W-1:DATA_W] & {CONTROL_W{after_select[i]}});
     end
   end
 
-  // The operation and rank of the head are decoded one cycle ahead, for the
-  // lookups of the order check.
-  logic                 load_next;
-  logic                 load_in;
+  logic                 load_head;
+  logic                 head_from_next;
   logic [CONTROL_W-1:0] control_d;
+  logic                 next_stored;
+  logic [CONTROL_W-1:0] next_d;
 
-  assign load_next = pop && count_q > ($clog2(QUEUE_DEPTH)+1)'(1);
-  assign load_in   = in_valid && (count_q == '0 || (pop && count_q == ($clog2(QUEUE_DEPTH)+1)'(1)));
-  assign control_d = load_next ? next_control : in_beat[BEAT_W-1:DATA_W];
+  assign load_head      = pop || count_q == '0;
+  assign head_from_next = pop && count_q > COUNT_W'(1);
+  assign control_d      = head_from_next ? next_control : in_beat[BEAT_W-1:DATA_W];
+  assign next_stored    = pop ? count_q > COUNT_W'(2) : count_q > COUNT_W'(1);
+  assign next_d         = !next_stored ? in_beat[BEAT_W-1:DATA_W]
+                        : pop          ? after_control
+                        :                next_control;
+  assign count_d        = count_q + {{(COUNT_W-1){1'b0}}, in_valid} - {{(COUNT_W-1){1'b0}}, pop};
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       control_q        <= '0;
-      head_op_onehot   <= OPS'(1);
-      head_rank_onehot <= SOURCES'(1);
-    end else if (load_next || load_in) begin
-      control_q        <= control_d;
-      head_op_onehot   <= OPS'(1) << control_d[BEAT_OP_LO-DATA_W +: OP_W];
-      head_rank_onehot <= SOURCES'(1) << control_d[BEAT_RANK_LO-DATA_W +: RANK_W];
+      next_control     <= '0;
+      next_valid       <= 1'b0;
+    end else begin
+      if (load_head) begin
+        control_q        <= control_d;
+      end
+      next_control <= next_d;
+      next_valid   <= count_d > COUNT_W'(1);
     end
   end
 
   assign head_valid = (count_q != '0);
   assign head_beat  = {control_q, head_data};
+
+  assign head_control_next = load_head ? control_d : control_q;
+  assign next_control_next = next_d;
 
 `ifndef SYNTHESIS
   // The station holds QUEUE_DEPTH credits, so a full queue never sees a beat

@@ -21,6 +21,7 @@ module rce_replay_context
   input  logic                          candidate_op_final,
   input  logic                          candidate_op_failed,
   input  logic                          candidate_op_first,
+  input  logic                          candidate_pending,
 
   input  logic                          admit_ok,
   output logic                          job_intent,
@@ -38,6 +39,10 @@ module rce_replay_context
   output logic                          issue_request,
   output logic [1:0]                    issue_slice,
   output logic [ADDR_W-1:0]             issue_addr,
+  output logic [1:0]                    stay_slice,
+  output logic [ADDR_W-1:0]             stay_addr,
+  output logic [1:0]                    next_slice,
+  output logic [ADDR_W-1:0]             next_addr,
   output logic [1:0]                    issue_kind,
   output logic                          issue_capture,
   output logic [ENTRY_W-1:0]            issue_entry,
@@ -103,15 +108,21 @@ module rce_replay_context
   logic candidate_capture;
   logic start;
   logic cut;
+  logic target_q;
+
+  // The DISARM operation is held before the command is valid
+  always_ff @(posedge clk) begin
+    target_q <= start ? disarm_op == candidate_op : disarm_op == op_q;
+  end
 
   assign candidate_capture = candidate_op_final && !candidate_op_failed;
   assign job_intent        = state_q == REPLAY_IDLE && candidate_valid && candidate_capture;
   assign start             = state_q == REPLAY_IDLE && candidate_valid
                           && candidate_op_state == STATE_ARMED
                           && !(disarm_valid && disarm_op == candidate_op)
-                          && !candidate_op_fix && !candidate_op_lock
+                          && !candidate_op_fix && !candidate_op_lock && !candidate_pending
                           && !header_busy && admit_ok && (!candidate_capture || job_ok);
-  assign cut               = state_q != REPLAY_IDLE && disarm_valid && disarm_op == op_q;
+  assign cut               = state_q != REPLAY_IDLE && disarm_valid && target_q;
 
   assign header_read = start;
   assign header_addr = candidate_entry;
@@ -166,11 +177,24 @@ module rce_replay_context
   assign issue_request = state_q == REPLAY_RUN && !cut && (!last_line || row_have);
   assign issue_slice   = op_q[1:0] + line_q[1:0];
   assign issue_addr    = {op_q, line_q[2]};
+
+  // Beat offered next cycle, for the spacing check made one cycle ahead
+  logic [LINE_W-1:0] stay_line;
+  logic [LINE_W-1:0] next_line;
+
+  assign stay_line  = (state_q == REPLAY_RUN) ? line_q : '0;
+  assign next_line  = line_q + 1'b1;
+  assign stay_slice = op_q[1:0] + stay_line[1:0];
+  assign stay_addr  = {op_q, stay_line[2]};
+  assign next_slice = op_q[1:0] + next_line[1:0];
+  assign next_addr  = {op_q, next_line[2]};
   assign issue_kind    = kind_q;
   assign issue_capture = capture_q;
   assign issue_entry   = {line_q[2], job_q};
   assign issue_fp      = fp_q;
-  assign payload_read  = issue_grant;
+  // The payload is read whenever a beat is offered, so that the RAM address
+  // does not wait for the slice grant. A read that loses is repeated.
+  assign payload_read  = issue_request;
   assign payload_addr  = {entry_q, line_q};
   assign finish        = issue_grant && last_line;
 

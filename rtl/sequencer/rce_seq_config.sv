@@ -40,6 +40,7 @@ module rce_seq_config
   output logic                       disarm_valid,
   output logic                       disarm_applied,
   output logic [OP_W-1:0]            disarm_op,
+  output logic [OPS-1:0]             setup_target,
   output logic                       disarm_done_valid,
   output logic [OP_W-1:0]            disarm_done_op,
 
@@ -119,9 +120,12 @@ module rce_seq_config
     end
   end
 
+  // The request's operation, decoded for the 64 rows of the operation
+  // table. It is ready well before ARM or DISARM is issued.
   always_ff @(posedge clk) begin
-    lowest_q <= lowest;
-    count_q  <= population;
+    lowest_q     <= lowest;
+    count_q      <= population;
+    setup_target <= OPS'(1) << op_q;
   end
 
   // ==========================================================================
@@ -350,5 +354,10 @@ module rce_seq_config
       cfg_rdata <= (finish && kind_q == CFG_READ) ? read_value : '0;
     end
   end
+
+`ifndef SYNTHESIS
+  assert_setup_target : assert property (@(posedge clk) disable iff (!rst_n)
+    arm_valid || disarm_valid |-> setup_target == OPS'(1) << op_q);
+`endif
 
 endmodule
