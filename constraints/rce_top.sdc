@@ -16,6 +16,11 @@ set_timing_derate -late  1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late  1.05 -net_delay
 
+# Sign-off takes the sensor's views as typical only, so the sensor carries
+# twice the derate of the cells.
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */td_sensor]
+set_timing_derate -late  1.10 -cell_delay [get_lib_cells */td_sensor]
+
 # ----------------------------------------------------------------------------
 # Drivers and loads
 # ----------------------------------------------------------------------------
@@ -25,18 +30,17 @@ set_load 5 [all_outputs]
 # ----------------------------------------------------------------------------
 # Crossings between clk, pclk and sns_clk
 # ----------------------------------------------------------------------------
-# The domains exchange held data under request and acknowledge handshakes.
-# Each crossing is bounded by the shorter period, so that the held data
-# settles before the synchronized request arrives, and has no hold check.
+# The domains exchange held data under request and acknowledge handshakes,
+# clk with pclk and pclk with sns_clk. Each crossing is bounded by the
+# shorter period, so that the held data settles before the synchronized
+# request arrives, and has no hold check.
 set_max_delay 800 -ignore_clock_latency -from [get_clocks clk]     -to [get_clocks pclk]
 set_max_delay 800 -ignore_clock_latency -from [get_clocks pclk]    -to [get_clocks clk]
-set_max_delay 800 -ignore_clock_latency -from [get_clocks clk]     -to [get_clocks sns_clk]
-set_max_delay 800 -ignore_clock_latency -from [get_clocks sns_clk] -to [get_clocks clk]
 set_max_delay 10000 -ignore_clock_latency -from [get_clocks pclk]    -to [get_clocks sns_clk]
 set_max_delay 10000 -ignore_clock_latency -from [get_clocks sns_clk] -to [get_clocks pclk]
-set_false_path -hold -from [get_clocks clk]     -to [get_clocks {pclk sns_clk}]
+set_false_path -hold -from [get_clocks clk]     -to [get_clocks pclk]
 set_false_path -hold -from [get_clocks pclk]    -to [get_clocks {clk sns_clk}]
-set_false_path -hold -from [get_clocks sns_clk] -to [get_clocks {clk pclk}]
+set_false_path -hold -from [get_clocks sns_clk] -to [get_clocks pclk]
 
 # ----------------------------------------------------------------------------
 # Sensor alarm
