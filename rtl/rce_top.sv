@@ -119,6 +119,7 @@ module rce_top
   logic [SCAN_CHAINS-1:0] scan_slice1;
   logic [SCAN_CHAINS-1:0] scan_seq;
   logic [SCAN_CHAINS-1:0] scan_slice2;
+  logic [SCAN_CHAINS-1:0] scan_slice3;
 
   // Configuration requests
   logic                   core_request;
@@ -376,12 +377,16 @@ module rce_top
     .scan_en              (scan_en),
     .test_mode            (test_mode),
     .scan_in              (scan_slice2),
-    .scan_out             (scan_out[SCAN_CHAINS-1:0])
+    .scan_out             (scan_slice3)
   );
 
   /* verilator lint_on PINCONNECTEMPTY */
 
   // The pclk and sns_clk chains of the top's own registers are stitched in layout
+  // The chains come back from the east end across the whole strip, so
+  // test_mode gates them at the west end to keep that path out of mode func.
+  assign scan_out[SCAN_CHAINS-1:0] = scan_slice3 & {SCAN_CHAINS{test_mode}};
+
   assign scan_out[TOP_CHAINS-1:SCAN_CHAINS] = '0;
 
   // ==========================================================================
