@@ -145,6 +145,9 @@ the combiner cannot deadlock when the park buffer is full.
   operation that is armed after it.
 * A packet is sent only after the write that arms its operation has
   completed on APB.
+* After a DISARM, no packet of the operation is started until it has been
+  armed again, and software arms it again only after every packet sent
+  for the earlier arming has been accepted at its port.
 
 Packets that break the rule are handled as section 5.4 states, but the
 combiner can then wait for a packet that never comes.
@@ -196,7 +199,10 @@ by the first rule below that applies.
 ==  ====================================================  =====================
 
 A packet that is summed clears its rank from the set when its last beat is
-summed. A head that must be parked while the park buffer is full waits at
+summed. When heads of one operation reach the order check in the same
+cycle, a replay goes first and then the ports in increasing number, and a
+later head of the same rank is then a duplicate. A head that must be parked
+while the park buffer is full waits at
 its port and is judged again in every cycle. A head of the operation's
 final packet waits until the result buffers can take its lines. A waiting
 head blocks its port only.
@@ -219,13 +225,18 @@ the set, the operation is marked failed, error SEQUENCE is recorded, and
 the failing beat is judged as a new head. Lines already summed keep the
 partial sum.
 
+The head itself is checked for ``last`` too. A head of an operation with
+``L`` above 1 that has ``last`` set is summed or parked as rule 7 or 8
+says, and its packet then ends as above.
+
 A dropped packet is discarded beat by beat. The drop ends after a beat with
 ``last`` set, or before a beat whose operation or rank differs or whose line
 does not follow, and that beat is judged as a new head.
 
 An operation whose set becomes empty completes, whether it failed or not.
 All ``L`` lines of a failed operation are sent on the result port with
-``failed`` set. Their data is not defined and must be discarded.
+``failed`` set. Their data is not defined and must be discarded (the
+present design sends zeros).
 
 DISARM removes every parked packet of the operation and records error
 REMOVED for each. A packet of the operation that is being summed or parked

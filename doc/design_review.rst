@@ -1,0 +1,165 @@
+.. ===========================================================================
+.. design_review.rst    Review findings against the plan and their cover
+.. ===========================================================================
+
+========================
+HOPSACK-RCE Design Review
+========================
+
+1 Findings
+==========
+
+The plan was reviewed before design work by reviewers who had no part in
+it, working concrete cases through it. A second review of the plan added
+the cases marked R2. Each finding is listed in the following table with
+its severity, the fix now in the design and the test or run that covers
+it. Section 2 states which of these were run and what they gave.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 9 30 25
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-1
+     - Operation with ranks 0 to 3 interleaved on two ports at full rate:
+       a replay takes the park RAMs while a later rank is still being
+       parked, so the index either misses the entry and the operation
+       hangs, or replays words not yet written.
+     - serious
+     - Index entries carry a written-beat count and a complete flag.
+       Replay starts when the expected rank moves to a complete entry or
+       an entry completes at the expected rank. A waiting head is judged
+       again every cycle.
+     - Message and pipeline models; bench run with interleaved ranks on
+       two ports.
+   * - DR-2
+     - A packet that has issued lines 0 and 1 sends line 3 with last.
+       Following the descriptor loses a contribution silently, dropping
+       the rest hangs the operation, a missing last holds the lock.
+     - serious
+     - Every beat is checked at issue and at park write. A broken packet
+       is ended, its rank cleared, the operation marked failed, and the
+       offending beat judged as a new head. Results carry the failed flag.
+     - Bench error cases: skipped line, early last, missing last, foreign
+       beat, issued and parked.
+   * - DR-3
+     - A rank parked twice is summed twice, or survives drain and re-arm
+       and is replayed into the next operation.
+     - serious
+     - At the park decision the index and the contexts are searched for
+       the same operation and rank, and a match is dropped. DISARM and ARM
+       remove the operation's entries with an error each.
+     - Bench cases for a duplicate parked rank and a re-arm with parked
+       entries; message model.
+   * - DR-4
+     - rst_n falls while a handler beat is being transferred: beats are
+       accepted into logic in reset, and credits reset at different edges
+       leak at release.
+     - serious
+     - The synchronized core reset closes the ports on an edge before the
+       partitions enter reset. All partitions leave reset on one edge and
+       the ports open only afterwards, with full credits.
+     - Bench runs with rst_n alone in mid-traffic and at its minimum
+       length, and the first beat after release.
+   * - DR-5
+     - APB access to a core register while rst_n is held: the access
+       waits for the whole reset, or a setup is acknowledged and lost.
+     - serious
+     - A core-in-reset flag in the APB domain ends such accesses at once
+       with an error and drops a waiting request.
+     - Bench run with APB reads and writes during rst_n and in the first
+       cycle after it.
+   * - DR-6
+     - Reading results back from the register files takes accumulation
+       slots and caps the workload at 3.88 beats per cycle.
+     - serious
+     - Final packets capture their S4 values into an 8-line result buffer
+       in each slice. The sequencer pulls them into an 8-beat result
+       queue. Nothing is read back.
+     - FIGURE beats_per_cycle of the workload run; run with res_ready low
+       under full traffic.
+   * - DR-7
+     - Two columns of four register files block M1 to M4 across the
+       slice, leaving only M6 for the east-west bundles.
+     - serious
+     - Four columns of two along the north edge and a southern band of
+       about 70 um with M2, M4 and M6 free.
+     - Placement congestion of rce_slice and rce_sequencer, recorded in
+       the run records.
+   * - DR-8
+     - The sequencer was sized as logic, but about 21,000 of its cells are
+       flip-flops.
+     - serious
+     - The outline is derived from the synthesized area.
+     - First synthesis counts and the utilization check.
+   * - DR-9
+     - Two synchronizer flops, a station and an output flop take more
+       than 4 core cycles from alarm to pin.
+     - moderate
+     - The raw level runs to the west end under a one-period maximum
+       delay, and two flops there synchronize it, the second driving the
+       pin.
+     - Bench measurement of the alarm latency at random phases; the
+       maximum delay timed at SS.
+   * - DR-10
+     - With LANES = 8 and two-cycle stages the write lands at edge 14 and
+       forwarding spans 6 cycles.
+     - moderate
+     - Single-cycle stages, a beat as two halves on consecutive cycles.
+     - Latency and turnaround test at 8 and 16 lanes.
+   * - DR-11
+     - Partition port budgets of 0.45 ns leave 15 ps for the top's wire
+       between the sequencer and slice 2.
+     - moderate
+     - 0.50 ns on each side between partitions, and partition clock taps
+       balanced within 20 ps.
+     - Flat timing across the hierarchy at SS and FF.
+   * - R2-1
+     - A failed operation completes with lines of its broken final packet
+       never captured, and the drain waits for them forever.
+     - serious
+     - The sequencer issues KEEP commands with capture for every line not
+       captured, and drains only when all lines are captured.
+     - Bench case of a broken final packet, issued and parked.
+   * - R2-2
+     - DISARM frees a park entry that a port is still writing, so a later
+       packet shares its addresses; a packet being summed clears a bit of
+       the re-armed row.
+     - serious
+     - DISARM first turns every context of the operation to dropping,
+       then removes its entries and holds the operation disarming for 16
+       cycles.
+     - Bench case of DISARM while a port is parking and while a packet is
+       summed, then re-arm.
+   * - R2-3
+     - An asynchronous assertion of rst_n changes hN_ready, res_valid or
+       the core-in-reset flag within a cycle, so a cluster can see half a
+       transfer.
+     - serious
+     - Assertion is synchronized too: every reset passes a two-flop
+       synchronizer and the ports close on a clock edge.
+     - Bench runs with rst_n falling at every phase of a transfer.
+   * - R2-4
+     - A duplicate of the expected rank issues while the original is
+       still being parked, and the original then never replays.
+     - serious
+     - The park index and the contexts are searched for the expected rank
+       too, and a match is dropped as a duplicate.
+     - Bench case of a duplicate of a partly parked expected rank.
+   * - R2-5
+     - A missing last makes the drop that follows swallow the next good
+       packet of another operation.
+     - serious
+     - Beats are checked during a drop as well. A drop ends after last or
+       before a beat that does not continue it.
+     - Bench case of a missing last followed by a good packet.
+
+2 Status of the cover
+=====================
+
+The runs named above are in the testbench, the protocol models and the
+flow. Their results are recorded in the run table and the README.
