@@ -63,8 +63,8 @@ module rce_top
   // ==========================================================================
   // Resets
   logic core_reset_sync_n;
-  logic partition_rst_n;
-  logic port_open;
+  logic [4:0] partition_rst_n;
+  logic [5:0] port_open;
   logic preset_sync_n;
   logic sns_reset_sync_n;
 
@@ -195,8 +195,8 @@ module rce_top
   /* verilator lint_off PINCONNECTEMPTY */
   rce_slice u_slice0 (
     .clk                  (clk),
-    .rst_n                (partition_rst_n),
-    .port_open            (port_open),
+    .rst_n                (partition_rst_n[0]),
+    .port_open            (port_open[0]),
     .h_valid              (h0_valid),
     .h_ready              (h0_ready),
     .h_data               (h0_data),
@@ -228,8 +228,8 @@ module rce_top
 
   rce_slice u_slice1 (
     .clk                  (clk),
-    .rst_n                (partition_rst_n),
-    .port_open            (port_open),
+    .rst_n                (partition_rst_n[1]),
+    .port_open            (port_open[1]),
     .h_valid              (h1_valid),
     .h_ready              (h1_ready),
     .h_data               (h1_data),
@@ -264,8 +264,8 @@ module rce_top
   // ==========================================================================
   rce_sequencer u_seq (
     .clk                 (clk),
-    .rst_n               (partition_rst_n),
-    .port_open           (port_open),
+    .rst_n               (partition_rst_n[2]),
+    .port_open           (port_open[2]),
     .west_beat_valid     (slice1_beat_valid),
     .west_beat           (slice1_beat),
     .west_pass_valid     (slice1_pass_valid),
@@ -316,8 +316,8 @@ module rce_top
   // ==========================================================================
   rce_slice u_slice2 (
     .clk                  (clk),
-    .rst_n                (partition_rst_n),
-    .port_open            (port_open),
+    .rst_n                (partition_rst_n[3]),
+    .port_open            (port_open[3]),
     .h_valid              (h2_valid),
     .h_ready              (h2_ready),
     .h_data               (h2_data),
@@ -349,8 +349,8 @@ module rce_top
 
   rce_slice u_slice3 (
     .clk                  (clk),
-    .rst_n                (partition_rst_n),
-    .port_open            (port_open),
+    .rst_n                (partition_rst_n[4]),
+    .port_open            (port_open[4]),
     .h_valid              (h3_valid),
     .h_ready              (h3_ready),
     .h_data               (h3_data),
@@ -396,7 +396,7 @@ module rce_top
     .pclk             (pclk),
     .preset_sync_n    (preset_sync_n),
     .core_rst_n       (rst_n),
-    .core_port_open   (port_open),
+    .core_port_open   (port_open[5]),
     .sensor_alarm     (sensor_alarm),
     .apb_addr         (apb_addr),
     .apb_sel          (apb_sel),
@@ -428,7 +428,7 @@ module rce_top
   rce_cfg_bridge u_cfg_bridge (
     .clk            (clk),
     .reset_sync_n   (core_reset_sync_n),
-    .port_open      (port_open),
+    .port_open      (port_open[5]),
     .request        (core_request),
     .request_kind   (core_kind),
     .request_addr   (core_addr),

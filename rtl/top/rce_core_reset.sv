@@ -4,13 +4,15 @@
 
 module rce_core_reset #(
   parameter int PIPELINE_STAGES = 3,
-  parameter int OPEN_DELAY      = 4
+  parameter int OPEN_DELAY      = 4,
+  parameter int RESET_COPIES    = 5,
+  parameter int OPEN_COPIES     = 6
 ) (
   input  logic clk,
   input  logic rst_n,
   output logic reset_sync_n,
-  output logic partition_rst_n,
-  output logic port_open
+  output logic [RESET_COPIES-1:0] partition_rst_n,
+  output logic [OPEN_COPIES-1:0]  port_open
 );
 
   localparam int STAGES = PIPELINE_STAGES + OPEN_DELAY;
@@ -35,7 +37,23 @@ module rce_core_reset #(
     end
   end
 
-  assign partition_rst_n = release_q[PIPELINE_STAGES-1];
-  assign port_open       = release_q[STAGES-1];
+  // Last stages, one copy per partition and one for the APB block
+  // Each copy is placed beside its partition, so that no single register
+  // drives a reset or port gate across the whole strip.
+  logic [RESET_COPIES-1:0] partition_rst_q;
+  logic [OPEN_COPIES-1:0]  port_open_q;
+
+  always_ff @(posedge clk) begin
+    if (!reset_sync_n) begin
+      partition_rst_q <= '0;
+      port_open_q     <= '0;
+    end else begin
+      partition_rst_q <= {RESET_COPIES{release_q[PIPELINE_STAGES-2]}};
+      port_open_q     <= {OPEN_COPIES{release_q[STAGES-2]}};
+    end
+  end
+
+  assign partition_rst_n = partition_rst_q;
+  assign port_open       = port_open_q;
 
 endmodule

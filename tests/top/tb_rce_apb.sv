@@ -84,7 +84,7 @@ module tb_rce_apb;
   logic               sns_enable;
   logic [7:0]         sns_config;
 
-  rce_core_reset u_core_reset (
+  rce_core_reset #(.RESET_COPIES(1), .OPEN_COPIES(1)) u_core_reset (
     .clk             (clk),
     .rst_n           (rst_n),
     .reset_sync_n    (core_reset_sync_n),
