@@ -142,6 +142,11 @@ doc/images/$(1).png: $$($(1)_DIR)/picture.stamp
 	  openroad -no_splash -exit flow/lib/picture.tcl)
 	@magick $$@ -resize $$($(1)_PICTURE)x -colors 16 -strip $$@
 
+# Trial global route of the placed level, for congestion and slack
+$$($(1)_DIR)/reports/groute_congestion.rpt: $$($(1)_DIR)/$(1).placed.odb flow/lib/stage_congestion.tcl
+	$$(call run_stage,$$($(1)_DIR)/logs/congestion.log,FLOW_LEVEL=$(1) FLOW_BUILD=$$($(1)_DIR) FLOW_THREADS=$$(FLOW_THREADS) $$(call layout,flow/lib/stage_congestion.tcl))
+	@grep -E "GRT-9011|Total  " $$($(1)_DIR)/logs/congestion.log | tail -n 2
+
 # Floorplan and scan check of the placed level
 check-floorplan-$(1): $$($(1)_DIR)/$(1).placed.odb
 	$$(call run_stage,$$($(1)_DIR)/logs/check_floorplan.log,FLOW_LEVEL=$(1) FLOW_BUILD=$$($(1)_DIR) \
@@ -150,7 +155,8 @@ check-floorplan-$(1): $$($(1)_DIR)/$(1).placed.odb
 	  openroad -no_splash -exit scripts/check_floorplan.tcl)
 	@tail -n 1 $$($(1)_DIR)/logs/check_floorplan.log
 
-.PHONY: synth-$(1) floorplan-$(1) place-$(1) abstract-$(1) picture-$(1) check-floorplan-$(1)
+.PHONY: synth-$(1) floorplan-$(1) place-$(1) abstract-$(1) picture-$(1) check-floorplan-$(1) congestion-$(1)
+congestion-$(1): $$($(1)_DIR)/reports/groute_congestion.rpt
 synth-$(1): $$($(1)_DIR)/$(1).synth.v
 floorplan-$(1): $$($(1)_DIR)/$(1).floorplan.odb
 place-$(1): $$($(1)_DIR)/$(1).placed.odb
@@ -163,10 +169,11 @@ $(foreach level,$(FLOW_LEVELS),$(eval $(call level_rules,$(level))))
 # ----------------------------------------------------------------------------
 # Whole flow
 # ----------------------------------------------------------------------------
-.PHONY: synth floorplan place abstract pictures check-floorplan
+.PHONY: synth floorplan place abstract pictures check-floorplan congestion
 synth:           $(foreach level,$(FLOW_LEVELS),synth-$(level))
 floorplan:       $(foreach level,$(FLOW_LEVELS),floorplan-$(level))
 place:           $(foreach level,$(FLOW_LEVELS),place-$(level))
 abstract:        $(foreach level,$(FLOW_PARTITIONS),abstract-$(level))
 pictures:        $(foreach level,$(FLOW_LEVELS),picture-$(level))
 check-floorplan: $(foreach level,$(FLOW_LEVELS),check-floorplan-$(level))
+congestion:      $(foreach level,$(FLOW_LEVELS),congestion-$(level))

@@ -26,11 +26,12 @@ global_placement -incremental -timing_driven -density $place_density
 # Repair and legalization
 # ----------------------------------------------------------------------------
 # Every port gets a buffer next to its pin, so that a neighbour sees one
-# small load and one strong driver. Timing is repaired after the clock tree;
-# here only slew, load and fanout.
+# small load and one strong driver. Long wires are buffered for setup here,
+# with ideal clocks; hold waits for the clock tree.
 buffer_ports
 estimate_parasitics -placement
 repair_design
+repair_timing -setup -setup_margin 0
 detailed_placement
 check_placement
 global_connect
