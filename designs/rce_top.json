@@ -91,7 +91,18 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=order +seed=11",
+      "+test=random +seed=21",
+      "+test=random +seed=22 +drift=1",
+      "+test=backpressure +seed=31",
+      "+test=errors +seed=41",
+      "+test=commands +seed=51",
+      "+test=reset_core +seed=61",
+      "+test=reset_apb +seed=71 +drift=1",
+      "+test=reset_min +seed=81",
+      "+test=reset_sweep +seed=91",
+      "+test=sensor +seed=101 +drift=1"
     ]
   },
   "spec": "doc/interface.rst",
