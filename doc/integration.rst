@@ -1,0 +1,66 @@
+.. ===========================================================================
+.. integration.rst      Notes for integrating the combiner into the NIC top
+.. ===========================================================================
+
+==============================
+HOPSACK-RCE Integration Notes
+==============================
+
+1 Hand-off
+==========
+
+The combiner is delivered as one hard block, ``rce_top``, with its GDS, an
+abstract LEF, Liberty views at SS, TT and FF, the netlist, extracted
+parasitics and the SDC of each mode. The partitions' own views, the
+sensor's views and the port budgets of each partition come with it, so that
+flat timing across both levels can be repeated at the NIC top. The present
+release is the trial netlist: the levels are placed but not routed, so only
+the sensor views and the constraints are final in form.
+
+2 Placement in the NIC
+======================
+
+The block is a strip of about 767 x 156 um, with aspect 5:1. It stands
+between the packet buffer to the north and the four handler clusters to the
+south. Handler port ``hN`` lies on the south edge under slice ``N``, and the
+result port lies on the north edge over the sequencer. APB, the alarm, the
+clocks, the resets and the scan ports lie on the west end. Each handler
+cluster must abut its port, because the port budgets assume it (0.28 ns in
+and out, 0.36 ns for the result port).
+
+3 Supplies
+==========
+
+VDD and VSS are taken from the NIC's grid on M8 and M9. The block's grid
+ends on M7 to M9 straps at a 40 um pitch on M9, and the bumps are assumed
+on a 40 um pitch for each rail. VDD_SNS and VSS_SNS belong to the sensor
+alone, at core voltage, and need a separate bump over the sensor bay,
+between the sequencer and slice 2. The sensor draws 2 mW. The static drop
+limit of 2% for each rail is shared out as 1.5% for the block's top and
+0.5% for each partition.
+
+4 Clocks and resets
+===================
+
+``clk`` (1.25 GHz), ``pclk`` (100 MHz) and ``sns_clk`` (100 MHz) are
+asynchronous to each other. Each reset is asserted asynchronously and
+synchronized inside, on both edges, and each clock must run while its reset
+is asserted, for the minimum lengths given in the Interface Specification,
+section 9. ``alarm`` is a ``clk`` register output for the power manager.
+
+5 Test
+======
+
+``scan_en`` and ``test_mode`` are 0 in functional operation. In mode shift
+every clock runs at 100 MHz. Chains 0 to 7 run through slice 0, slice 1,
+the sequencer, slice 2 and slice 3, and chains 8 and 9 hold the top's
+``pclk`` and ``sns_clk`` flip-flops. The chains of the partitions are not
+stitched in the trial netlist.
+
+6 Traffic rule
+==============
+
+The handler clusters and the software must keep the traffic rule of the
+Interface Specification, section 4.2, including the rule on re-arming an
+operation after DISARM. The combiner cannot tell two armings of one
+operation apart.
