@@ -319,6 +319,7 @@ module rce_sequencer
   logic [READERS-1:0]            row_request;
   logic [READERS-1:0][OP_W-1:0]  row_request_op;
   logic [READERS-1:0]            row_grant;
+  logic [READERS-1:0]            row_read_q;
   logic [READERS-1:0]            row_return_q;
 
   rce_round_robin #(.COUNT(READERS)) u_row_arbiter (
@@ -337,11 +338,15 @@ module rce_sequencer
     end
   end
 
+  // A row returns two cycles after its grant, because the bitmap registers
+  // the read address.
   always_ff @(posedge clk) begin
     if (!reset_n) begin
+      row_read_q   <= '0;
       row_return_q <= '0;
     end else begin
-      row_return_q <= row_grant;
+      row_read_q   <= row_grant;
+      row_return_q <= row_read_q;
     end
   end
 
@@ -1107,7 +1112,7 @@ module rce_sequencer
 
   for (genvar s = 0; s < SLICES; s++) begin : g_spacing
     for (genvar d = 0; d < SPACING - 1; d++) begin : g_distance
-      assert_spacing : assert property (@(posedge clk) disable iff (!reset_n)
+      assert_spacing : assert property (@(posedge clk) disable iff (reset_n !== 1'b1)
         out_valid[s] && seen_valid_q[s][d] |-> seen_addr_q[s][d] != out_cmd[s][CMD_ADDR_LO +: ADDR_W]);
     end
   end
@@ -1115,7 +1120,7 @@ module rce_sequencer
   // One clear per rank and cycle
   for (genvar a = 0; a < CLEARS; a++) begin : g_clear_a
     for (genvar b = a + 1; b < CLEARS; b++) begin : g_clear_b
-      assert_one_clear : assert property (@(posedge clk) disable iff (!reset_n)
+      assert_one_clear : assert property (@(posedge clk) disable iff (reset_n !== 1'b1)
         clear_valid[a] && clear_valid[b] |-> clear_op[a] != clear_op[b] || clear_rank[a] != clear_rank[b]);
     end
   end
@@ -1125,7 +1130,7 @@ module rce_sequencer
   for (genvar a = 0; a < CLEARS; a++) begin : g_late_a
     for (genvar b = 0; b < CLEARS; b++) begin : g_late_b
       if (a != b) begin : g_pair
-        assert_late_alone : assert property (@(posedge clk) disable iff (!reset_n)
+        assert_late_alone : assert property (@(posedge clk) disable iff (reset_n !== 1'b1)
           clear_valid[a] && !clear_early[a] && clear_valid[b] && !clear_early[b]
           |-> clear_op[a] != clear_op[b]);
       end
@@ -1134,11 +1139,11 @@ module rce_sequencer
 
   // Early clears are a subset of all clears
   for (genvar a = 0; a < CLEARS; a++) begin : g_early
-    assert_early_valid : assert property (@(posedge clk) disable iff (!reset_n)
+    assert_early_valid : assert property (@(posedge clk) disable iff (reset_n !== 1'b1)
       clear_early[a] |-> clear_valid[a]);
   end
 
-  assert_single_park_decision : assert property (@(posedge clk) disable iff (!reset_n)
+  assert_single_park_decision : assert property (@(posedge clk) disable iff (reset_n !== 1'b1)
     $onehot0(park_grant));
 `endif
 

@@ -117,6 +117,23 @@ module rce_bitmap
   // ==========================================================================
   // Register file
   // ==========================================================================
+  // The read address is registered, so that the row-read arbiter is not in
+  // series with the bypass mask below.
+  logic               read_valid_q;
+  logic [OP_W-1:0]    read_op_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      read_valid_q <= 1'b0;
+    end else begin
+      read_valid_q <= read_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    read_op_q <= read_op;
+  end
+
   logic [OP_W-1:0]    write_addr;
   logic [SOURCES-1:0] write_data;
   logic [SOURCES-1:0] write_mask;
@@ -136,8 +153,8 @@ module rce_bitmap
 
   rce_rf_64x64 u_rows (
     .clk        (clk),
-    .read_en    (read_valid),
-    .read_addr  (read_op),
+    .read_en    (read_valid_q),
+    .read_addr  (read_op_q),
     .read_data  (read_data),
     .write_en   (arm_write | drain),
     .write_addr (write_addr),
@@ -158,15 +175,15 @@ module rce_bitmap
   always_comb begin
     bypass_mask = '0;
     for (int i = 0; i < DEPTH; i++) begin
-      if (pending_valid_q[i] && pending_op_q[i] == read_op) begin
+      if (pending_valid_q[i] && pending_op_q[i] == read_op_q) begin
         bypass_mask[pending_rank_q[i]] = 1'b1;
       end
     end
     for (int k = 0; k < CLEARS; k++) begin
-      if (staged_valid_q[k] && staged_op_q[k] == read_op) begin
+      if (staged_valid_q[k] && staged_op_q[k] == read_op_q) begin
         bypass_mask[staged_rank_q[k]] = 1'b1;
       end
-      if (clear_valid[k] && clear_op[k] == read_op) begin
+      if (clear_valid[k] && clear_op[k] == read_op_q) begin
         bypass_mask[clear_rank[k]] = 1'b1;
       end
     end
@@ -179,7 +196,7 @@ module rce_bitmap
   assign read_row = read_data & ~bypass_mask_q;
 
 `ifndef SYNTHESIS
-  assert_queue_room : assert property (@(posedge clk) disable iff (!rst_n)
+  assert_queue_room : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     (count_q + push_count) <= (PTR_W+1)'(DEPTH));
 `endif
 

@@ -149,7 +149,7 @@ module rce_crossbar
         sources = sources + {2'b0, issue_valid_q[p] && issue_slice_q[p] == 2'(s)};
       end
     end
-    assert_one_source : assert property (@(posedge clk) disable iff (!rst_n) sources <= 3'd1);
+    assert_one_source : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) sources <= 3'd1);
   end
 `endif
 

@@ -334,11 +334,11 @@ module rce_drain
   assign done_op    = res_op_copy_q;
 
 `ifndef SYNTHESIS
-  assert_no_return_collision : assert property (@(posedge clk) disable iff (!rst_n)
+  assert_no_return_collision : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     !(west_drain_valid && east_drain_valid));
-  assert_drain_expected : assert property (@(posedge clk) disable iff (!rst_n)
+  assert_drain_expected : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     drain_valid_q |-> !slot_filled_q[drain_q[DRAIN_SLOT_LO +: SLOT_W]]);
-  assert_job_exists : assert property (@(posedge clk) disable iff (!rst_n)
+  assert_job_exists : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     head_valid && !head_failed |-> job_find_hit);
 `endif
 

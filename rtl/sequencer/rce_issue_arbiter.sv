@@ -233,16 +233,16 @@ module rce_issue_arbiter
         grants = grants + {2'b0, port_grant[p] && port_slice[p] == 2'(s)};
       end
     end
-    assert_one_grant : assert property (@(posedge clk) disable iff (!rst_n) grants <= 3'd1);
+    assert_one_grant : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) grants <= 3'd1);
   end
 
   // The registered slices and spacing checks belong to the beats offered
   for (genvar p = 0; p < PORTS; p++) begin : g_ahead
-    assert_slice_ahead : assert property (@(posedge clk) disable iff (!rst_n)
+    assert_slice_ahead : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
       port_request[p] |-> head_slice_q[p] == port_slice[p]
                        && port_allowed_q[p] == allowed_now(port_slice[p], port_addr[p], history_valid_q, history_addr_q));
   end
-  assert_replay_ahead : assert property (@(posedge clk) disable iff (!rst_n)
+  assert_replay_ahead : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     replay_request |-> replay_slice_q == replay_slice
                     && replay_allowed_q == allowed_now(replay_slice, replay_addr, history_valid_q, history_addr_q));
 `endif

@@ -128,10 +128,10 @@ module rce_job_table
 
 `ifndef SYNTHESIS
   for (genvar t = 0; t < TAKERS; t++) begin : g_check
-    assert_take_offered : assert property (@(posedge clk) disable iff (!rst_n)
+    assert_take_offered : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
       take_valid[t] |-> offer_ok[t]);
   end
-  assert_one_taker : assert property (@(posedge clk) disable iff (!rst_n)
+  assert_one_taker : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     !(take_valid[0] && take_valid[offer_id[0] + 1]));
 `endif
 

@@ -101,6 +101,17 @@ module rce_op_table
     clear_op_q2 <= clear_op_q;
   end
 
+  // The operation of a clear is known early in the cycle and its valid
+  // late, so the operation is decoded before the register and the valid
+  // is applied after it.
+  logic [CLEARS-1:0][OPS-1:0]     clear_row_q;
+
+  always_ff @(posedge clk) begin
+    for (int k = 0; k < CLEARS; k++) begin
+      clear_row_q[k] <= OPS'(1) << clear_op[k];
+    end
+  end
+
   assign pending_valid = clear_valid_q;
   assign pending_op    = clear_op_q;
 
@@ -240,9 +251,7 @@ module rce_op_table
 
       decrement = '0;
       for (int k = 0; k < CLEARS; k++) begin
-        if (clear_valid_q[k] && clear_op_q[k] == OP_W'(i)) begin
-          decrement = decrement + 1'b1;
-        end
+        decrement = decrement + (RANK_W+1)'(clear_valid_q[k] && clear_row_q[k][i]);
       end
       remaining_next = op_remaining[i];
       final_next     = op_final[i];
@@ -328,7 +337,7 @@ module rce_op_table
 
 `ifndef SYNTHESIS
   for (genvar k = 0; k < CLEARS; k++) begin : g_check
-    assert_clear_armed : assert property (@(posedge clk) disable iff (!rst_n)
+    assert_clear_armed : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
       clear_valid_q[k] |-> op_state[clear_op_q[k]] == STATE_ARMED && op_remaining[clear_op_q[k]] != '0);
   end
 `endif

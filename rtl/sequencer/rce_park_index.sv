@@ -252,9 +252,9 @@ module rce_park_index
   end
 
 `ifndef SYNTHESIS
-  assert_alloc_free : assert property (@(posedge clk) disable iff (!rst_n)
+  assert_alloc_free : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     alloc_valid |-> free_any);
-  assert_write_valid : assert property (@(posedge clk) disable iff (!rst_n)
+  assert_write_valid : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     write_valid |-> valid_q[write_entry] && !complete_q[write_entry]);
 `endif
 

@@ -121,11 +121,12 @@ module rce_port_context
   output logic [RANK_W-1:0]             error_rank
 );
 
-  typedef enum logic [1:0] {
-    CTX_HEAD  = 2'd0,
-    CTX_ISSUE = 2'd1,
-    CTX_PARK  = 2'd2,
-    CTX_DROP  = 2'd3
+  typedef enum logic [2:0] {
+    CTX_HEAD  = 3'd0,
+    CTX_ISSUE = 3'd1,
+    CTX_PARK  = 3'd2,
+    CTX_DROP  = 3'd3,
+    CTX_END   = 3'd4
   } context_state_t;
 
   localparam logic [1:0] STATE_ARMED    = 2'd1;
@@ -303,10 +304,18 @@ module rce_port_context
 
   assign item_next = judge_head_d ? head_control_next : next_control_next;
 
+  // Both candidates' ranks are decoded ahead of the choice, which settles
+  // late.
+  logic [SOURCES-1:0] head_rank_onehot_q;
+  logic [SOURCES-1:0] next_rank_onehot_q;
+
   always_ff @(posedge clk) begin
-    item_q           <= item_next;
-    item_rank_onehot <= SOURCES'(1) << item_next[BEAT_RANK_LO +: RANK_W];
+    item_q             <= item_next;
+    head_rank_onehot_q <= SOURCES'(1) << head_control_next[BEAT_RANK_LO +: RANK_W];
+    next_rank_onehot_q <= SOURCES'(1) << next_control_next[BEAT_RANK_LO +: RANK_W];
   end
+
+  assign item_rank_onehot = judge_head_q ? head_rank_onehot_q : next_rank_onehot_q;
 
   assign item_malformed = item_q[BEAT_MALFORMED];
   assign item_op        = item_q[BEAT_OP_LO +: OP_W];
@@ -441,7 +450,7 @@ module rce_port_context
   assign beat_break       = in_packet && check_known_q && !(beat_match && beat_last_ok) && !park_line0_break;
 
   logic context_cut;
-  assign context_cut = (state_q == CTX_ISSUE || state_q == CTX_PARK)
+  assign context_cut = (state_q == CTX_ISSUE || state_q == CTX_PARK || state_q == CTX_END)
                     && disarm_valid && context_target_q;
 
   // ==========================================================================
@@ -456,7 +465,7 @@ module rce_port_context
     if (in_head) begin
       issue_request = judge_sum && admit_ok && !yield && !head_disarm
                    && (!head_capture || job_ok)
-                   && (!head_ends || row_have_head);
+                   && (!head_ends || head_last_ok || row_have_head);
     end else if (state_q == CTX_ISSUE && !context_cut) begin
       issue_request = beat_accept && (!head_last || row_have_context);
     end
@@ -475,10 +484,19 @@ module rce_port_context
 
   assign row_request    = !row_pending && !row_return
                        && ((in_head && verdict_q.armed && judge_needs_row && !row_have_head)
-                        || (state_q == CTX_ISSUE && !row_have_context));
+                        || ((state_q == CTX_ISSUE || state_q == CTX_END) && !row_have_context));
   assign row_request_op = (state_q == CTX_HEAD) ? head_op : op_q;
 
   assign start_grant = in_head && judge_sum && issue_grant;
+
+  // A packet that ends on its first beat issues without waiting for the
+  // row. Its end is applied once the row arrives, and the operation stays
+  // locked until then.
+  logic end_deferred;
+  logic end_fire;
+
+  assign end_deferred = start_grant && head_ends && !row_have_head;
+  assign end_fire     = state_q == CTX_END && !context_cut && row_have_context;
 
   // ==========================================================================
   // Events
@@ -512,8 +530,9 @@ module rce_port_context
 
   // A head with the wrong last flag is summed as line 0, then its packet ends
   // as broken, because line 0 itself is a valid line of the operation.
-  assign issue_end   = (start_grant && head_ends && head_last_ok)
-                    || (state_q == CTX_ISSUE && issue_grant && head_last);
+  assign issue_end   = (start_grant && head_ends && head_last_ok && row_have_head)
+                    || (state_q == CTX_ISSUE && issue_grant && head_last)
+                    || end_fire;
   assign issue_break = (start_grant && head_ends && !head_last_ok)
                     || (state_q == CTX_ISSUE && !context_cut && beat_break);
   assign park_break  = state_q == CTX_PARK && !context_cut && (beat_break || park_line0_break);
@@ -526,10 +545,10 @@ module rce_port_context
     clear_rank     = end_rank;
 
     start_valid    = start_grant;
-    start_lock     = !head_ends;
+    start_lock     = !head_ends || !row_have_head;
     start_op       = head_op;
 
-    unlock_valid   = (issue_end || issue_break) && state_q == CTX_ISSUE;
+    unlock_valid   = (issue_end || issue_break) && state_q != CTX_HEAD;
     expected_valid = (issue_end || issue_break) && !early_other
                   && (state_q == CTX_HEAD || row_have_context);
     expected_rank  = bypass_expected;
@@ -587,13 +606,15 @@ module rce_port_context
     state_next = state_q;
     line_next  = line_q;
     if (context_cut) begin
-      state_next = CTX_DROP;
+      state_next = (state_q == CTX_END) ? CTX_HEAD : CTX_DROP;
     end else begin
       unique case (state_q)
         CTX_HEAD: begin
           if (in_head && judge_drop) begin
             state_next = head_last ? CTX_HEAD : CTX_DROP;
             line_next  = {1'b0, head_line} + 1'b1;
+          end else if (end_deferred) begin
+            state_next = CTX_END;
           end else if (start_grant) begin
             state_next = head_ends ? CTX_HEAD : CTX_ISSUE;
             line_next  = (LINE_W+1)'(1);
@@ -615,6 +636,11 @@ module rce_port_context
           end else if (park_write_grant && park_write_request) begin
             state_next = head_last ? CTX_HEAD : CTX_PARK;
             line_next  = line_q + 1'b1;
+          end
+        end
+        CTX_END: begin
+          if (end_fire) begin
+            state_next = CTX_HEAD;
           end
         end
         CTX_DROP: begin
@@ -668,20 +694,24 @@ module rce_port_context
   assign own_touch = row_return || (clear_valid && !issue_end);
 
   // The choice of the entry to judge drives wide multiplexers, so it is
-  // kept in a register of its own, equal to state_q == CTX_HEAD and no
+  // kept in a register of its own, equal to CTX_HEAD or CTX_END and no
   // verdict.
   logic verdict_valid_d;
 
+  // While a deferred end waits, the head is judged every cycle, so that
+  // it can start in the cycle after the end.
   always_comb begin
     if (pop) begin
-      verdict_valid_d = next_valid && !touch_next && !own_touch;
+      verdict_valid_d = next_valid && !touch_next && !own_touch && !end_deferred;
+    end else if (end_fire) begin
+      verdict_valid_d = head_valid && !touch_head && !own_touch;
     end else begin
       verdict_valid_d = state_q == CTX_HEAD && head_valid && !own_touch
                      && (judge_head ? !touch_head : !touch_kept);
     end
   end
 
-  assign judge_head_d = state_next == CTX_HEAD && !verdict_valid_d;
+  assign judge_head_d = (state_next == CTX_HEAD || state_next == CTX_END) && !verdict_valid_d;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -695,7 +725,7 @@ module rce_port_context
 
 
   always_ff @(posedge clk) begin
-    if (pop && own_end_hits) begin
+    if ((pop || end_fire) && own_end_hits) begin
       verdict_q <= verdict_after_end;
     end else if (pop || judge_head) begin
       verdict_q <= verdict_plain;
@@ -703,19 +733,19 @@ module rce_port_context
   end
 
   assign judging      = in_head;
-  assign busy         = state_q == CTX_ISSUE || state_q == CTX_PARK;
+  assign busy         = state_q == CTX_ISSUE || state_q == CTX_PARK || state_q == CTX_END;
   assign context_op   = op_q;
   assign context_rank  = rank_q;
   assign context_lines = lines_q;
   assign context_fp    = fp_q;
 
 `ifndef SYNTHESIS
-  assert_judge_head : assert property (@(posedge clk) disable iff (!rst_n)
-    judge_head_q == (state_q == CTX_HEAD && !verdict_valid_q));
-  assert_judge_item_head : assert property (@(posedge clk) disable iff (!rst_n)
+  assert_judge_head : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    judge_head_q == ((state_q == CTX_HEAD || state_q == CTX_END) && !verdict_valid_q));
+  assert_judge_item_head : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     judge_head_q && head_valid |-> item_op == head_op && item_rank == head_rank
                                 && item_line == head_line && item_last == head_last);
-  assert_judge_item_next : assert property (@(posedge clk) disable iff (!rst_n)
+  assert_judge_item_next : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     !judge_head_q && next_valid |-> item_op == next_op && item_rank == next_rank
                                  && item_line == next_line && item_last == next_last);
 `endif

@@ -134,9 +134,9 @@ module rce_port_queue
 
 `ifndef SYNTHESIS
   // The station holds QUEUE_DEPTH credits, so a full queue never sees a beat
-  assert_no_overflow : assert property (@(posedge clk) disable iff (!rst_n)
+  assert_no_overflow : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     in_valid |-> (count_q < ($clog2(QUEUE_DEPTH)+1)'(QUEUE_DEPTH)));
-  assert_no_underflow : assert property (@(posedge clk) disable iff (!rst_n)
+  assert_no_underflow : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     pop |-> head_valid);
 `endif
 

@@ -272,7 +272,7 @@ module rce_replay_context
   assign context_rank = rank_q;
 
 `ifndef SYNTHESIS
-  assert_header_matches : assert property (@(posedge clk) disable iff (!rst_n)
+  assert_header_matches : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     state_q == REPLAY_HEADER |-> header_data[OP_W-1:0] == op_q
                               && header_data[RANK_W+OP_W-1:OP_W] == rank_q);
 `endif

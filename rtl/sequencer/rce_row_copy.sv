@@ -34,55 +34,78 @@ module rce_row_copy
   logic [OP_W-1:0]    row_op_q;
   logic               pending_q;
   logic [OP_W-1:0]    pending_op_q;
-  logic [SOURCES-1:0] broadcast_mask;
-  logic [SOURCES-1:0] return_mask;
-
+  logic               pending_stale_q;
   // ==========================================================================
   // Clears seen this cycle
   // ==========================================================================
+  // Clears of a cycle come in two kinds. Breaks are known early in the
+  // cycle, ends of packets only after the slice grant. The next expected
+  // rank sees the early ones of this cycle.
   always_comb begin
-    broadcast_mask = '0;
-    return_mask    = '0;
-    early_mask     = '0;
+    early_mask = '0;
     for (int k = 0; k < CLEARS; k++) begin
-      if (bus_clear_valid[k] && bus_clear_op[k] == row_op_q) begin
-        broadcast_mask[bus_clear_rank[k]] = 1'b1;
-      end
       if (bus_clear_early[k] && bus_clear_op[k] == row_op_q) begin
         early_mask[bus_clear_rank[k]] = 1'b1;
-      end
-      if (bus_clear_valid[k] && bus_clear_op[k] == pending_op_q) begin
-        return_mask[bus_clear_rank[k]] = 1'b1;
       end
     end
   end
 
-  // Clears of a cycle come in two kinds. Breaks are known early in the
-  // cycle, ends of packets only after the slice grant. The next expected
-  // rank sees the early ones, and the copy all of them.
-  logic [SOURCES-1:0] row_live;
+  // All clears reach the copy from a register, one cycle late, because the
+  // clear bus settles too late for the 64 bits of every copy. The stored
+  // row applies the clears of the last cycle on the way out.
+  logic [CLEARS-1:0]             late_valid_q;
+  logic [CLEARS-1:0][OP_W-1:0]   late_op_q;
+  logic [CLEARS-1:0][RANK_W-1:0] late_rank_q;
+  logic [SOURCES-1:0]            late_mask;
 
-  assign row_live   = row_q & ~broadcast_mask;
-  assign row_stored = row_q;
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      late_valid_q <= '0;
+    end else begin
+      late_valid_q <= bus_clear_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    late_op_q   <= bus_clear_op;
+    late_rank_q <= bus_clear_rank;
+  end
+
+  always_comb begin
+    late_mask = '0;
+    for (int k = 0; k < CLEARS; k++) begin
+      if (late_valid_q[k] && late_op_q[k] == row_op_q) begin
+        late_mask[late_rank_q[k]] = 1'b1;
+      end
+    end
+  end
+
+  assign row_stored = row_q & ~late_mask;
 
   // ==========================================================================
   // Copy
   // ==========================================================================
+  // A setup of the operation while its read is in flight makes the returned
+  // row stale.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      row_valid_q  <= 1'b0;
-      pending_q    <= 1'b0;
-      row_op_q     <= '0;
-      pending_op_q <= '0;
+      row_valid_q     <= 1'b0;
+      pending_q       <= 1'b0;
+      pending_stale_q <= 1'b0;
+      row_op_q        <= '0;
+      pending_op_q    <= '0;
     end else begin
       if (row_grant) begin
-        pending_q    <= 1'b1;
-        pending_op_q <= request_op;
+        pending_q       <= 1'b1;
+        pending_op_q    <= request_op;
+        pending_stale_q <= setup_valid && setup_op == request_op;
       end else if (row_return) begin
         pending_q <= 1'b0;
+      end else if (setup_valid && setup_op == pending_op_q) begin
+        pending_stale_q <= 1'b1;
       end
       if (row_return) begin
-        row_valid_q <= !(setup_valid && setup_op == pending_op_q);
+        row_valid_q <= !(setup_valid && setup_op == pending_op_q) && !pending_stale_q;
         row_op_q    <= pending_op_q;
       end else if (setup_valid && setup_op == row_op_q) begin
         row_valid_q <= 1'b0;
@@ -90,11 +113,13 @@ module rce_row_copy
     end
   end
 
+  // A returned row lacks the clears of its return cycle, which the late
+  // mask removes in the next cycle, once row_op_q names its operation.
   always_ff @(posedge clk) begin
     if (row_return) begin
-      row_q <= row_data & ~return_mask;
+      row_q <= row_data;
     end else begin
-      row_q <= row_live;
+      row_q <= row_stored;
     end
   end
 
@@ -103,7 +128,7 @@ module rce_row_copy
   assign row_op    = row_op_q;
 
 `ifndef SYNTHESIS
-  assert_one_read : assert property (@(posedge clk) disable iff (!rst_n)
+  assert_one_read : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     row_grant |-> !pending_q);
 `endif
 

@@ -356,7 +356,7 @@ module rce_seq_config
   end
 
 `ifndef SYNTHESIS
-  assert_setup_target : assert property (@(posedge clk) disable iff (!rst_n)
+  assert_setup_target : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     arm_valid || disarm_valid |-> setup_target == OPS'(1) << op_q);
 `endif
 

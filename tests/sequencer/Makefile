@@ -6,7 +6,7 @@ ROOT    := $(abspath ../..)
 BUILD   ?= $(ROOT)/build/seq_dev
 LANES   ?= 16
 SEED    ?= 1
-TESTS   := workload park broken duplicate disarm backpressure missing_last rules random
+TESTS   := workload park broken duplicate disarm backpressure missing_last rules random race random_errors disarm_race
 
 # The four-state simulator's command line
 -include $(ROOT)/tools/tools.mk

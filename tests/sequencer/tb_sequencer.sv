@@ -517,6 +517,7 @@ module tb_sequencer;
   longint replays = 0;
   longint row_reads = 0;
   longint fixups = 0;
+  longint stale_verdicts = 0;
 
   always @(posedge clk) begin
     if (rst_n) begin
@@ -524,6 +525,46 @@ module tb_sequencer;
       replays   = replays + longint'(u_seq.replay_start);
       row_reads = row_reads + longint'(u_seq.row_read_valid);
       fixups    = fixups + longint'(u_seq.fix_done_valid);
+      for (int p = 0; p < PORTS; p++) begin
+        stale_verdicts = stale_verdicts
+                       + longint'(u_seq.pop[p] && u_seq.next_valid[p] && u_seq.touch_next[p]);
+      end
+    end
+  end
+
+  // A duplicate needs a packet of the same operation and rank that is
+  // summed, parked or replayed in the cycle in which it is dropped.
+  int duplicate_errors = 0;
+
+  always @(posedge clk) begin
+    if (rst_n) begin
+      for (int p = 0; p < PORTS; p++) begin
+        if (u_seq.error_valid[p] && u_seq.error_kind[p] == ERR_DUPLICATE) begin
+          logic [OP_W-1:0]   op;
+          logic [RANK_W-1:0] rank;
+          bit                holder;
+          op     = u_seq.error_op[p];
+          rank   = u_seq.error_rank[p];
+          holder = u_seq.replay_busy && u_seq.replay_op == op && u_seq.replay_rank == rank;
+          for (int q = 0; q < PORTS; q++) begin
+            if (q != p && u_seq.context_op[q] == op && u_seq.context_rank[q] == rank
+                && (u_seq.busy[q] || (u_seq.start_valid[q] && u_seq.start_op[q] == op))) begin
+              holder = 1'b1;
+            end
+          end
+          for (int e = 0; e < 32; e++) begin
+            if (u_seq.u_park_index.valid_q[e] && u_seq.u_park_index.op_q[e] == op
+                && u_seq.u_park_index.rank_q[e] == rank) begin
+              holder = 1'b1;
+            end
+          end
+          if (!holder) begin
+            $display("ERROR port %0d drops operation %0d rank %0d as a duplicate at cycle %0d, but no packet holds it",
+                     p, op, rank, cycle);
+            duplicate_errors = duplicate_errors + 1;
+          end
+        end
+      end
     end
   end
 
@@ -574,6 +615,9 @@ module tb_sequencer;
       "missing_last": test_missing_last();
       "rules":        test_rules();
       "random":       test_random();
+      "race":         test_race();
+      "random_errors": test_random_errors();
+      "disarm_race":  test_disarm_race();
       default:        $fatal(1, "unknown test %s", test);
     endcase
 
@@ -584,7 +628,7 @@ module tb_sequencer;
         test_errors = test_errors + 1;
       end
     end
-    total = test_errors + result_errors + drain_errors;
+    total = test_errors + result_errors + drain_errors + duplicate_errors;
     for (int s = 0; s < SLICES; s++) begin
       total = total + slice_errors[s];
     end

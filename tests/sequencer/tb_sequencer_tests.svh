@@ -364,3 +364,177 @@
     check_reg("ERR_COUNT", REG_ERR_COUNT, 0, 32'hFFFF, 32'd0);
     check_reg("PARK_USED", REG_PARK_USED, 0, 32'h3F, 32'd0);
   endtask
+
+  // ==========================================================================
+  // Verdicts on the entry behind the head that go stale
+  // ==========================================================================
+  // Port a carries a two-beat packet, then rank 0 of operation x. Port b
+  // sends rank 0 of x again after a delay that is swept, so that for some
+  // of the delays its start or end falls in the cycle in which port a pops
+  // the last beat of the first packet and judges the entry behind it.
+  // Exactly one copy of rank 0 may be summed, and the other counts one
+  // error.
+  task automatic race_sweep(input int port_a, input int port_b, input int first_op,
+                            input int lines, input int delays);
+    for (int d = 0; d < delays; d++) begin
+      int op;
+      int done_before;
+      op          = first_op + d;
+      done_before = results_done;
+      arm(op, 64'h3, lines);
+      arm(op + 32, 64'h1, 2);
+      expect_result(op, 64'h3, lines, 1'b0);
+      expect_result(op + 32, 64'h1, 2, 1'b0);
+      @(negedge clk);
+      send_packet(port_a, op + 32, 0, 2);
+      send_packet(port_a, op, 0, lines);
+      send_packet(port_b, op, 0, lines, 0, d);
+      wait_ports_empty(200);
+      idle_cycles(30);
+      send_packet(port_a, op, 1, lines);
+      wait_results(done_before + 2, 1000);
+    end
+  endtask
+
+  task automatic test_race();
+    race_sweep(0, 1, 0, 2, 12);
+    race_sweep(3, 2, 12, 1, 12);
+    expect_activity("stale verdicts behind the head", stale_verdicts, 2);
+    check_reg("ERR_COUNT", REG_ERR_COUNT, 0, 32'hFFFF, 32'd24);
+    check_reg("FAILED_LO", REG_FAILED_LO, 0, 32'hFFFF_FFFF, 32'd0);
+    check_reg("PARK_USED", REG_PARK_USED, 0, 32'h3F, 32'd0);
+  endtask
+
+  // ==========================================================================
+  // Random traffic with errors and DISARM
+  // ==========================================================================
+  // As the random test, with packets of operations that are never armed,
+  // malformed copies of packets, and victim operations that miss one rank
+  // and are removed by DISARM while their packets are on the way. Every
+  // other operation must complete unfailed, and the park buffer must empty.
+  task automatic test_random_errors();
+    int          seed;
+    int          order [$];
+    int          victims [$];
+    logic [63:0] mask [OPS];
+    int          lines [OPS];
+    int          missing [OPS];
+    int          normal;
+    logic [31:0] value;
+    if (!$value$plusargs("seed=%d", seed)) begin
+      seed = 1;
+    end
+    void'($urandom(seed));
+    normal     = 0;
+    ready_mode = 70;
+    for (int op = 0; op < OPS; op++) begin
+      order.push_back(op);
+    end
+    order.shuffle();
+
+    // Operations 0 to 29 of the order are summed, 30 to 35 are victims and
+    // 36 to 39 are never armed.
+    for (int i = 0; i < 36; i++) begin
+      int op;
+      int count;
+      op    = order[i];
+      count = $urandom_range(2, 16);
+      mask[op] = '0;
+      while ($countones(mask[op]) < count) begin
+        mask[op][$urandom_range(0, 63)] = 1'b1;
+      end
+      lines[op]   = $urandom_range(1, 8);
+      missing[op] = -1;
+      arm(op, mask[op], lines[op]);
+      if (i < 30) begin
+        expect_result(op, mask[op], lines[op], 1'b0);
+        normal = normal + 1;
+      end else begin
+        do begin
+          missing[op] = $urandom_range(0, 63);
+        end while (!mask[op][missing[op]]);
+        victims.push_back(op);
+      end
+    end
+    @(negedge clk);
+
+    for (int i = 0; i < 40; i++) begin
+      int op;
+      op = order[i];
+      if (i >= 36) begin
+        send_packet($urandom_range(0, PORTS - 1), op, $urandom_range(0, 63), $urandom_range(1, 4));
+      end else begin
+        for (int r = 0; r < SOURCES; r++) begin
+          if (mask[op][r] && r != missing[op]) begin
+            int port;
+            port = $urandom_range(0, PORTS - 1);
+            if ($urandom_range(0, 9) == 0) begin
+              send_packet(port, op, r, lines[op], 2);
+            end
+            send_packet(port, op, r, lines[op], 0,
+                        ($urandom_range(0, 3) == 0) ? $urandom_range(1, 12) : 0);
+          end
+        end
+      end
+    end
+
+    fork
+      begin
+        foreach (victims[v]) begin
+          idle_cycles($urandom_range(20, 400));
+          disarm(victims[v]);
+        end
+      end
+      wait_results(normal, 60000);
+    join
+    wait_ports_empty(2000);
+    idle_cycles(100);
+    ready_mode = 0;
+    $display("FIGURE random_seed %0d", seed);
+    check_reg("PARK_USED", REG_PARK_USED, 0, 32'h3F, 32'd0);
+    foreach (victims[v]) begin
+      check_reg("OP_STATUS", REG_OP_STATUS, victims[v], 32'h3, 32'd0);
+    end
+    read_reg(REG_ERR_COUNT, 0, value);
+    $display("FIGURE errors_counted %0d", value[15:0]);
+    if (value[15:0] < 16'd4) begin
+      $display("ERROR only %0d errors counted for at least 4 packets of unarmed operations", value[15:0]);
+      test_errors = test_errors + 1;
+    end
+  endtask
+
+  // ==========================================================================
+  // DISARM while a packet end waits for its row
+  // ==========================================================================
+  // A one-beat packet of a fresh operation issues before the operation's
+  // row has arrived. A DISARM that follows at a swept distance falls for
+  // some distances in the cycles in which the packet end still waits. A
+  // DISARM that is refused or comes after the result leaves the result in
+  // place; one that is taken must leave no result, no parked packet and an
+  // idle operation.
+  task automatic test_disarm_race();
+    for (int d = 0; d < 16; d++) begin
+      int          op;
+      logic [63:0] mask;
+      logic [31:0] rdata;
+      logic        refused;
+      op   = 48 + d;
+      mask = (d % 2 == 0) ? 64'h3 : 64'h1;
+      arm(op, mask, 1);
+      expect_result(op, mask, 1, 1'b0);
+      @(negedge clk);
+      send_packet(d % PORTS, op, 0, 1);
+      idle_cycles(d / 2);
+      request(CFG_DISARM, 6'h06, 32'd2, op, '0, 1, 0, rdata, refused);
+      if (!refused && completed[op] == 0) begin
+        expect_valid[op] = 1'b0;
+      end
+      if (mask == 64'h3 && refused) begin
+        $display("ERROR DISARM of operation %0d refused while rank 1 is missing", op);
+        test_errors = test_errors + 1;
+      end
+      idle_cycles(60);
+      check_reg("OP_STATUS", REG_OP_STATUS, op, 32'h3, 32'd0);
+    end
+    check_reg("PARK_USED", REG_PARK_USED, 0, 32'h3F, 32'd0);
+  endtask
