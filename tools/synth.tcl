@@ -39,7 +39,11 @@ read_sdc -read_dir /opt/signoff -read_dir constraints $::env(SYNTH_SDC)
 # ----------------------------------------------------------------------------
 # Synthesis
 # ----------------------------------------------------------------------------
-synthesize -effort $::env(SYNTH_EFFORT)
+# The inner stages guide the equivalence check and leave the netlist as it
+# would be without them. Stages of an earlier run are removed first.
+set stages_dir $::env(SYNTH_STAGES)
+file delete -force $stages_dir
+synthesize -effort $::env(SYNTH_EFFORT) -stages $stages_dir
 
 report_results                 > $out_dir/synth_results.txt
 report_cell_usage -flat        > $out_dir/synth_cells.txt

@@ -10,8 +10,8 @@ TOOLS_MK_INCLUDED := 1
 # $(call synthesize,LEVEL,SOURCES,BLACK_BOXES,SDC,OUT_DIR)
 SYNTH_EFFORT ?= high
 synthesize = SYNTH_TOP=$(1) SYNTH_FILES="$(2)" SYNTH_BLACKBOXES="$(3)" SYNTH_SDC=$(4) \
-  SYNTH_OUT_DIR=$(5) SYNTH_THREADS=$(FLOW_THREADS) SYNTH_EFFORT=$(SYNTH_EFFORT) \
-  gatesyn tools/synth.tcl
+  SYNTH_OUT_DIR=$(5) SYNTH_STAGES=$(5)/eq/stages SYNTH_THREADS=$(FLOW_THREADS) \
+  SYNTH_EFFORT=$(SYNTH_EFFORT) gatesyn tools/synth.tcl
 synthesis_version = $(shell gatesyn --version 2>&1)
 
 # ----------------------------------------------------------------------------
@@ -29,3 +29,12 @@ layout_version = $(shell laypnr --version 2>&1)
 simulate = poppy sim -f $(1) --top $(2) --seed $(3)
 # $(call prove,JOB)
 prove = eqcheck --config $(1)
+
+# $(call prove_level,LEVEL,SOURCES,BLACK_BOXES,CLOCKS,NETLIST,STAGES,RUN_DIR[,FAULT])
+# FAULT is a port and a cell that replaces its driver, for a run that must
+# find the difference.
+EQ_BUDGET ?= 900
+prove_level = EQ_LEVEL=$(1) EQ_SOURCES="$(2)" EQ_BOXES="$(3)" EQ_CLOCKS="$(4)" \
+  EQ_NETLIST=$(5) EQ_STAGES=$(6) EQ_RUN=$(7) EQ_FAULT="$(8)" \
+  EQ_LIBERTY="$(EQ_LIBERTY)" EQ_CONSTANTS="$(EQ_CONSTANTS)" EQ_REMOVED_PORTS="$(EQ_REMOVED_PORTS)" \
+  EQ_THREADS=$(FLOW_THREADS) EQ_BUDGET=$(EQ_BUDGET) tools/equivalence.sh
