@@ -77,3 +77,12 @@ set_input_delay  {*}$sns_outside  -max 4000 [get_ports {scan_in[9]}]
 set_input_delay  {*}$sns_outside  -min 0    [get_ports {scan_in[9]}]
 set_output_delay {*}$sns_outside  -max 4000 [get_ports {scan_out[9]}]
 set_output_delay {*}$sns_outside  -min 0    [get_ports {scan_out[9]}]
+
+# The chain segments between partitions carry data only in mode shift. In
+# mode func scan_en is 0, so no scan flop selects its scan input, but the
+# partitions' views show no such condition. The equivalence proof of each
+# partition, with scan_en held at 0, shows that scan_in reaches no register
+# or output there.
+set chain_outputs [get_pins {u_slice*/scan_out* u_seq/scan_out*}]
+set chain_inputs  [get_pins {u_slice*/scan_in* u_seq/scan_in*}]
+set_false_path -through $chain_outputs -through $chain_inputs

@@ -34,6 +34,16 @@ rce_slice_SDC      := constraints/rce_partition.sdc
 rce_sequencer_SDC  := constraints/rce_partition.sdc
 rce_top_SDC        := constraints/rce_top.sdc
 
+# Clocks that the equivalence check counts, and the output whose driver a
+# fault run inverts
+rce_slice_CLOCKS     := clk
+rce_sequencer_CLOCKS := clk
+rce_top_CLOCKS       := clk pclk sns_clk
+
+rce_slice_FAULT      := h_ready INVx2_ASAP7_75t_R
+rce_sequencer_FAULT  := res_valid INVx2_ASAP7_75t_R
+rce_top_FAULT        := apb_ready INVx2_ASAP7_75t_R
+
 SENSOR_VIEWS := views/td_sensor.lef views/td_sensor_ss.lib views/td_sensor_ff.lib views/td_sensor_tt.lib
 
 # ----------------------------------------------------------------------------
@@ -49,6 +59,16 @@ FLOW_ABSTRACT   := $(FLOW_COMMON) flow/lib/stage_abstract.tcl flow/lib/partition
 TOP_BLOCK_VIEWS := $(foreach level,$(FLOW_PARTITIONS),$(FLOW_BUILD)/$(level)/$(level).lef \
                      $(foreach corner,$(FLOW_CORNERS),$(FLOW_BUILD)/$(level)/$(level).$(corner).lib)) \
                    $(SENSOR_VIEWS)
+
+# ----------------------------------------------------------------------------
+# Equivalence settings
+# ----------------------------------------------------------------------------
+# Scan is held off, and scan_out, which the RTL ties to zero, is left out
+# of both sides because the chains are stitched during placement.
+EQ_LIBERTY       = $(shell echo 'source flow/lib/platform.tcl; puts [corner_libraries slow]' | tclsh)
+EQ_MACROS        = $(shell echo 'source flow/lib/platform.tcl; puts $$sram_names' | tclsh)
+EQ_CONSTANTS     := scan_en=0 test_mode=0
+EQ_REMOVED_PORTS := scan_out
 
 # ----------------------------------------------------------------------------
 # Content stamps
@@ -147,6 +167,28 @@ $$($(1)_DIR)/reports/groute_congestion.rpt: $$($(1)_DIR)/$(1).placed.odb flow/li
 	$$(call run_stage,$$($(1)_DIR)/logs/congestion.log,FLOW_LEVEL=$(1) FLOW_BUILD=$$($(1)_DIR) FLOW_THREADS=$$(FLOW_THREADS) $$(call layout,flow/lib/stage_congestion.tcl))
 	@grep -E "GRT-9011|Total  " $$($(1)_DIR)/logs/congestion.log | tail -n 2
 
+# Logic netlist of the placed level
+$$($(1)_DIR)/$(1).placed.v: $$($(1)_DIR)/$(1).placed.odb flow/lib/stage_netlist.tcl
+	@rm -f $$@
+	$$(call run_stage,$$($(1)_DIR)/logs/netlist.log,FLOW_LEVEL=$(1) FLOW_BUILD=$$($(1)_DIR) FLOW_THREADS=$$(FLOW_THREADS) $$(call layout,flow/lib/stage_netlist.tcl))
+
+# Equivalence of the placed netlist with the RTL. The hints come from the
+# synthesis run that made the netlist, so its netlist is in the stamp too.
+$$($(1)_DIR)/eq/proof.stamp: $$($(1)_DIR)/$(1).placed.v flow-force
+	$$(call content_stamp,$$@,$$< $$($(1)_DIR)/$(1).synth.v $$($(1)_RTL) tools/equivalence.sh \
+	  flow/lib/platform.tcl,$$(EQ_CONSTANTS) $$(EQ_REMOVED_PORTS) $$($(1)_CLOCKS) $$(EQ_BUDGET))
+
+$$($(1)_DIR)/eq/proof/passed: $$($(1)_DIR)/eq/proof.stamp
+	@rm -f $$@
+	$$(call run_stage,$$($(1)_DIR)/logs/equivalence.log,$$(call prove_level,$(1),$$($(1)_RTL),$$(EQ_MACROS) $$($(1)_BOXES),$$($(1)_CLOCKS),$$($(1)_DIR)/$(1).placed.v,$$($(1)_DIR)/eq/stages,$$($(1)_DIR)/eq/proof))
+	@cat $$($(1)_DIR)/eq/proof/result.txt
+	@touch $$@
+
+# The same proof on a copy with one output inverted, which must fail
+equivalence-fault-$(1): $$($(1)_DIR)/$(1).placed.v
+	$$(call run_stage,$$($(1)_DIR)/logs/equivalence_fault.log,$$(call prove_level,$(1),$$($(1)_RTL),$$(EQ_MACROS) $$($(1)_BOXES),$$($(1)_CLOCKS),$$($(1)_DIR)/$(1).placed.v,$$($(1)_DIR)/eq/stages,$$($(1)_DIR)/eq/fault,$$($(1)_FAULT)))
+	@cat $$($(1)_DIR)/eq/fault/result.txt
+
 # Floorplan and scan check of the placed level
 check-floorplan-$(1): $$($(1)_DIR)/$(1).placed.odb
 	$$(call run_stage,$$($(1)_DIR)/logs/check_floorplan.log,FLOW_LEVEL=$(1) FLOW_BUILD=$$($(1)_DIR) \
@@ -155,13 +197,16 @@ check-floorplan-$(1): $$($(1)_DIR)/$(1).placed.odb
 	  openroad -no_splash -exit scripts/check_floorplan.tcl)
 	@tail -n 1 $$($(1)_DIR)/logs/check_floorplan.log
 
-.PHONY: synth-$(1) floorplan-$(1) place-$(1) abstract-$(1) picture-$(1) check-floorplan-$(1) congestion-$(1)
+.PHONY: synth-$(1) floorplan-$(1) place-$(1) abstract-$(1) picture-$(1) check-floorplan-$(1) \
+        netlist-$(1) equivalence-$(1) equivalence-fault-$(1) congestion-$(1)
 congestion-$(1): $$($(1)_DIR)/reports/groute_congestion.rpt
 synth-$(1): $$($(1)_DIR)/$(1).synth.v
 floorplan-$(1): $$($(1)_DIR)/$(1).floorplan.odb
 place-$(1): $$($(1)_DIR)/$(1).placed.odb
 abstract-$(1): $$($(1)_DIR)/$(1).lef
 picture-$(1): doc/images/$(1).png
+netlist-$(1): $$($(1)_DIR)/$(1).placed.v
+equivalence-$(1): $$($(1)_DIR)/eq/proof/passed
 endef
 
 $(foreach level,$(FLOW_LEVELS),$(eval $(call level_rules,$(level))))
@@ -169,11 +214,15 @@ $(foreach level,$(FLOW_LEVELS),$(eval $(call level_rules,$(level))))
 # ----------------------------------------------------------------------------
 # Whole flow
 # ----------------------------------------------------------------------------
-.PHONY: synth floorplan place abstract pictures check-floorplan congestion
+.PHONY: synth floorplan place abstract pictures check-floorplan netlist equivalence \
+        equivalence-fault congestion
 synth:           $(foreach level,$(FLOW_LEVELS),synth-$(level))
 floorplan:       $(foreach level,$(FLOW_LEVELS),floorplan-$(level))
 place:           $(foreach level,$(FLOW_LEVELS),place-$(level))
 abstract:        $(foreach level,$(FLOW_PARTITIONS),abstract-$(level))
 pictures:        $(foreach level,$(FLOW_LEVELS),picture-$(level))
 check-floorplan: $(foreach level,$(FLOW_LEVELS),check-floorplan-$(level))
+netlist:         $(foreach level,$(FLOW_LEVELS),netlist-$(level))
+equivalence:     $(foreach level,$(FLOW_LEVELS),equivalence-$(level))
+equivalence-fault: $(foreach level,$(FLOW_LEVELS),equivalence-fault-$(level))
 congestion:      $(foreach level,$(FLOW_LEVELS),congestion-$(level))
