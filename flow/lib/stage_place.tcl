@@ -22,6 +22,11 @@ global_placement -timing_driven -routability_driven -density $place_density
 stitch_scan_chains $scan_chains
 global_placement -incremental -timing_driven -density $place_density
 
+# Level's own placement steps, such as registers set beside their loads
+if {[file exists flow/$level/place.tcl]} {
+  source flow/$level/place.tcl
+}
+
 # ----------------------------------------------------------------------------
 # Repair and legalization
 # ----------------------------------------------------------------------------
