@@ -1,0 +1,51 @@
+rtl/rce_pkg.sv
+rtl/lib/rce_clock_gate.sv
+rtl/lib/rce_ram_256x64.sv
+rtl/lib/rce_ram_32x46.sv
+rtl/lib/rce_rf_128x64.sv
+rtl/lib/rce_rf_64x64.sv
+rtl/lib/rce_sync.sv
+rtl/slice/rce_accumulator.sv
+rtl/slice/rce_lane.sv
+rtl/slice/rce_lane_add.sv
+rtl/slice/rce_lane_align.sv
+rtl/slice/rce_lane_round.sv
+rtl/slice/rce_lane_shift.sv
+rtl/slice/rce_leading_zeros.sv
+rtl/slice/rce_port_station.sv
+rtl/slice/rce_prefix_adder.sv
+rtl/slice/rce_result_buffer.sv
+rtl/rce_slice.sv
+rtl/sequencer/rce_bitmap.sv
+rtl/sequencer/rce_crossbar.sv
+rtl/sequencer/rce_drain.sv
+rtl/sequencer/rce_first_set.sv
+rtl/sequencer/rce_fixup.sv
+rtl/sequencer/rce_issue_arbiter.sv
+rtl/sequencer/rce_job_table.sv
+rtl/sequencer/rce_op_table.sv
+rtl/sequencer/rce_park_index.sv
+rtl/sequencer/rce_park_ram.sv
+rtl/sequencer/rce_port_context.sv
+rtl/sequencer/rce_port_queue.sv
+rtl/sequencer/rce_replay_context.sv
+rtl/sequencer/rce_round_robin.sv
+rtl/sequencer/rce_row_copy.sv
+rtl/sequencer/rce_seq_config.sv
+rtl/rce_sequencer.sv
+rtl/top/rce_apb_block.sv
+rtl/top/rce_cfg_bridge.sv
+rtl/top/rce_core_reset.sv
+rtl/top/rce_handshake_receiver.sv
+rtl/top/rce_handshake_sender.sv
+rtl/top/rce_sensor_if.sv
+rtl/rce_top.sv
+models/td_sensor_stim.sv
+models/ICGx1_ASAP7_75t_R.sv
+models/fakeram_256x64.sv
+models/fakeram_32x46.sv
+models/fakeregfile_128x64.sv
+models/fakeregfile_64x64.sv
+models/td_sensor.sv
+tb/rce_tb_pkg.sv
+tb/rce_tb.sv
