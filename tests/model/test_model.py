@@ -461,6 +461,41 @@ def test_disarm():
     assert model.err_count == 3
 
 
+def test_disarm_with_full_park_buffer():
+    model = m.Combiner()
+    ranks = list(range(41))
+    assert model.arm(20, mask_of(ranks), 2, m.FP32)
+    stream = []
+    for rank in ranks[1:]:
+        stream += beats(20, rank, 2, m.FP32)
+    for beat in stream[:64]:
+        assert model.beat(3, *beat)
+    assert not model.beat(3, *stream[64])
+    assert model.disarm(20)
+    model.tick(16)
+    for beat in stream[64:]:
+        assert model.beat(3, *beat)
+    kinds = [error[0] for error in model.errors]
+    assert kinds.count(m.REMOVED) == 32
+    assert kinds.count(m.NOT_ARMED) == 8
+    assert model.err_count == 40 and model.err_flags == 0x44
+    assert model.park_used() == 0
+
+
+def test_expected_rank_found_after_a_break():
+    model = m.Combiner()
+    ranks = [3, 8, 9, 20, 41]
+    assert model.arm(50, mask_of(ranks), 3, m.INT32)
+    stream = beats(50, 3, 3, m.INT32) + beats(50, 8, 3, m.INT32)[:1]
+    stream += [(m.make_desc(50, 8, 1, True, m.INT32), zero_line())]
+    assert model.run([stream])
+    assert model.op_status(50) == 1 | 4 | (9 << 8) | (3 << 16)
+    assert model.run([beats(50, 9, 3, m.INT32) + beats(50, 20, 3, m.INT32)
+                      + beats(50, 41, 3, m.INT32)])
+    assert model.results[0]["failed"]
+    assert model.err_count == 2
+
+
 def test_arm_refusals():
     model = m.Combiner()
     assert not model.arm(0, 0, 1, m.INT32)

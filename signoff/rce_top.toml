@@ -1,0 +1,88 @@
+# ============================================================================
+# rce_top.toml         Sign-off configuration of the combiner's top level
+# ============================================================================
+
+include = "signoff/rce_top.limits.toml"
+design  = "designs/rce_top.json"
+
+[files]
+synth = "build/rce_top/rce_top.synth.v"
+def   = "build/rce_top/rce_top.final.def"
+gds   = "build/rce_top/rce_top.gds"
+
+# ----------------------------------------------------------------------------
+# Modes
+# ----------------------------------------------------------------------------
+[[mode]]
+name = "func"
+sdc  = ["constraints/rce_top.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/rce_top.shift.sdc"]
+
+# ----------------------------------------------------------------------------
+# Partitions and the sensor
+# ----------------------------------------------------------------------------
+[[macro]]
+name = "rce_slice"
+lef  = "build/rce_slice/rce_slice.lef"
+gds  = "build/rce_slice/rce_slice.gds"
+lib  = { slow = "build/rce_slice/rce_slice.slow.lib", typical = "build/rce_slice/rce_slice.typical.lib", fast = "build/rce_slice/rce_slice.fast.lib" }
+
+[[macro]]
+name = "rce_sequencer"
+lef  = "build/rce_sequencer/rce_sequencer.lef"
+gds  = "build/rce_sequencer/rce_sequencer.gds"
+lib  = { slow = "build/rce_sequencer/rce_sequencer.slow.lib", typical = "build/rce_sequencer/rce_sequencer.typical.lib", fast = "build/rce_sequencer/rce_sequencer.fast.lib" }
+
+[[macro]]
+name  = "td_sensor"
+lef   = "views/td_sensor.lef"
+lib   = { slow = "views/td_sensor_ss.lib", typical = "views/td_sensor_tt.lib", fast = "views/td_sensor_ff.lib" }
+model = ["models/td_sensor_stim.sv", "models/td_sensor.sv"]
+
+[[macro]]
+name  = "fakeregfile_128x64"
+model = ["models/fakeregfile_128x64.sv"]
+
+[[macro]]
+name  = "fakeram_256x64"
+model = ["models/fakeram_256x64.sv"]
+
+[[macro]]
+name  = "fakeram_32x46"
+model = ["models/fakeram_32x46.sv"]
+
+[[macro]]
+name  = "fakeregfile_64x64"
+model = ["models/fakeregfile_64x64.sv"]
+
+# ----------------------------------------------------------------------------
+# Crossings
+# ----------------------------------------------------------------------------
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n", "presetn", "sns_rst_n"]
+modes  = ["func"]
+reason = "each reset is synchronized on both edges by two flops in its own domain"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_sensor/alarm"]
+reason = "the sensor alarm is an asynchronous level"
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+[[inserted]]
+hold   = { scan_en = 0, test_mode = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after placement"
+
+# ----------------------------------------------------------------------------
+# Power
+# ----------------------------------------------------------------------------
+[power]
+macro_mw.td_sensor = 2.0
