@@ -1182,7 +1182,7 @@ module rce_tb;
 
     // Long stretches low and high
     for (int op = 16; op < 40; op++) begin
-      plan_operation(op, 64'hFF, 8, DT_FP32, 0, 16 + op - 15, op % 4, 0);
+      plan_operation(op, 64'hFF, 8, DT_FP32, 0, arms_done + op - 15, op % 4, 0);
     end
     fork
       begin
@@ -1210,16 +1210,14 @@ module rce_tb;
   // ==========================================================================
   // Test: errors
   // ==========================================================================
-  // Clears the error registers, runs queued traffic and gives the design
-  // time to judge every beat.
+  // Sends the queued beats and gives the design time to judge them
   task automatic settle(int limit, string what);
     wait_ports(limit, what);
     wait_cycles(60);
   endtask
 
   task automatic test_errors();
-    logic [511:0] line;
-    int           rank;
+    int rank;
 
     clear_errors();
 
@@ -1458,8 +1456,6 @@ module rce_tb;
   // Test: commands
   // ==========================================================================
   task automatic test_commands();
-    logic [31:0] data;
-
     clear_errors();
 
     // Register access rules
@@ -2338,8 +2334,6 @@ module rce_tb;
   endtask
 
   task automatic test_sensor();
-    logic [31:0] data;
-
     // Codes reach SNS_CODE only while the sensor is enabled
     td_sensor_stim::alarm_level = 1'b0;
     reg_expect(REG_SNS_CODE, '1, 32'h0, "SNS_CODE after reset");
