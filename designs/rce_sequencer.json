@@ -42,6 +42,9 @@
   "bench": {
     "top": "rce_tb",
     "files": [
+      "models/td_sensor_stim.sv",
+      "models/td_sensor.sv",
+      "models/fakeregfile_128x64.sv",
       "rtl/slice/rce_accumulator.sv",
       "rtl/slice/rce_lane.sv",
       "rtl/slice/rce_lane_add.sv",

@@ -36,6 +36,11 @@
   "bench": {
     "top": "rce_tb",
     "files": [
+      "models/td_sensor_stim.sv",
+      "models/td_sensor.sv",
+      "models/fakeram_256x64.sv",
+      "models/fakeram_32x46.sv",
+      "models/fakeregfile_64x64.sv",
       "rtl/sequencer/rce_bitmap.sv",
       "rtl/sequencer/rce_crossbar.sv",
       "rtl/sequencer/rce_drain.sv",
