@@ -50,12 +50,19 @@ module rce_slice
   localparam int HALVES = ELEMS / LANES;
   localparam int HALF_W = DATA_W / HALVES;
 
+  // The partition's reset input is registered like every other input.
+  logic reset_n;
+
+  always_ff @(posedge clk) begin
+    reset_n <= rst_n;
+  end
+
   // ==========================================================================
   // Port station
   // ==========================================================================
   rce_port_station u_station (
     .clk           (clk),
-    .rst_n         (rst_n),
+    .rst_n         (reset_n),
     .port_open     (port_open),
     .h_valid       (h_valid),
     .h_ready       (h_ready),
@@ -75,7 +82,7 @@ module rce_slice
   logic [CMD_PULL-1:0]          outer_cmd_lower;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       inner_pass_valid <= 1'b0;
       outer_cmd_valid  <= 1'b0;
       outer_pull       <= 1'b0;
@@ -111,7 +118,7 @@ module rce_slice
   logic [SLOT_W-1:0]   pull_slot;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       command_valid <= 1'b0;
       pull          <= 1'b0;
     end else begin
@@ -141,7 +148,7 @@ module rce_slice
 
   rce_accumulator u_accumulator (
     .clk             (clk),
-    .rst_n           (rst_n),
+    .rst_n           (reset_n),
     .command_valid   (command_valid),
     .command_data    (command_data),
     .command_address (command_address),
@@ -177,7 +184,7 @@ module rce_slice
   // Drain register
   // ==========================================================================
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       inner_drain_valid <= 1'b0;
     end else begin
       inner_drain_valid <= pull | outer_drain_valid;
@@ -189,7 +196,7 @@ module rce_slice
   end
 
   // The sequencer never lets a pulled line meet a passed one
-  drain_collision: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(pull && outer_drain_valid));
+  drain_collision: assert property (@(posedge clk) disable iff (reset_n !== 1'b1) !(pull && outer_drain_valid));
 
   // ==========================================================================
   // Scan

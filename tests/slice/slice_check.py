@@ -118,6 +118,7 @@ class SliceModel:
         self.lines = {}
         self.buffer = [[0] * self.halves for _ in range(ENTRIES)]
         self.captures = []
+        self.reset_n = 0
         self.commands = 0
         self.additions = 0
 
@@ -129,7 +130,10 @@ class SliceModel:
         return sum(self.buffer[entry][half] for half in range(self.halves))
 
     def step(self, edge, inputs):
-        reset = not inputs["rst_n"]
+        # The slice registers rst_n on entry, so an edge acts on the value
+        # sampled at the edge before.
+        reset = not self.reset_n
+        self.reset_n = inputs["rst_n"]
 
         # Port station
         if reset:
@@ -228,7 +232,7 @@ class Sequencer:
         self.closest = 0
 
     def command(self, edge):
-        if edge in self.quiet_edges or edge in self.reset_edges:
+        if edge in self.quiet_edges or self.in_reset(edge):
             return 0, self.rng.getrandbits(CMD_W) & ~(1 << CMD_PULL)
         if edge - self.last_command < self.gap:
             return 0, self.rng.getrandbits(CMD_W)
@@ -298,7 +302,7 @@ class Sequencer:
         command &= ~((1 << CMD_PULL) | (7 << CMD_PULL_LO) | (7 << CMD_SLOT_LO))
         command |= self.rng.getrandbits(3) << CMD_PULL_LO
         command |= self.rng.getrandbits(3) << CMD_SLOT_LO
-        if edge in self.quiet_edges or edge in self.reset_edges:
+        if edge in self.quiet_edges or self.in_reset(edge):
             return command
         ready = [e for e in range(ENTRIES)
                  if self.entry_state[e] == "captured" and self.entry_landed[e] <= edge]
@@ -314,10 +318,15 @@ class Sequencer:
         command |= (1 << CMD_PULL) | (entry << CMD_PULL_LO)
         return command
 
+    # The slice acts on rst_n one edge late, because it registers it.
+    def in_reset(self, edge):
+        return edge in self.reset_edges or edge - 1 in self.reset_edges
+
     def inputs(self, edge, model):
         rng = self.rng
         rst_n = int(edge not in self.reset_edges)
-        if not rst_n:
+        active = not self.in_reset(edge)
+        if not active:
             self.credit_queue = []
         if edge == self.sweep_start:
             self.sweep = sorted(self.line_fp)
@@ -326,11 +335,11 @@ class Sequencer:
         command = self.pull(edge, command)
 
         credit = 0
-        if self.credit_queue and self.credit_queue[0] <= edge and rst_n:
+        if self.credit_queue and self.credit_queue[0] <= edge and active:
             self.credit_queue.pop(0)
             credit = 1
 
-        outer_drain_valid = int(rst_n and edge - 1 not in self.pull_edges and rng.random() < 0.3)
+        outer_drain_valid = int(active and edge - 1 not in self.pull_edges and rng.random() < 0.3)
         values = {
             "rst_n": rst_n,
             "port_open": int(rng.random() < 0.9),
@@ -348,7 +357,7 @@ class Sequencer:
             "outer_drain_valid": outer_drain_valid,
             "outer_drain": rng.getrandbits(DRAIN_W),
         }
-        if rst_n and values["h_valid"] and model.h_ready:
+        if active and values["h_valid"] and model.h_ready:
             self.credit_queue.append(edge + rng.randint(2, 14))
             self.credit_queue.sort()
         return values
