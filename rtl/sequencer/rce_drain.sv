@@ -330,8 +330,19 @@ module rce_drain
     end
   end
 
-  assign done_valid = res_transfer && res_last_copy_q;
-  assign done_op    = res_op_copy_q;
+  // The end of a drain is reported one cycle after the transfer, so that
+  // the late res_ready never reaches the operation table or the verdicts.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      done_valid <= 1'b0;
+    end else begin
+      done_valid <= res_transfer && res_last_copy_q;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    done_op <= res_op_copy_q;
+  end
 
 `ifndef SYNTHESIS
   assert_no_return_collision : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)

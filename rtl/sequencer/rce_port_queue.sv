@@ -110,7 +110,20 @@ module rce_port_queue
   assign next_d         = !next_stored ? in_beat[BEAT_W-1:DATA_W]
                         : pop          ? after_control
                         :                next_control;
-  assign count_d        = count_q + {{(COUNT_W-1){1'b0}}, in_valid} - {{(COUNT_W-1){1'b0}}, pop};
+
+  // Count without and with an arriving beat
+  logic [COUNT_W-1:0] count_idle;
+  logic [COUNT_W-1:0] count_beat;
+  logic               more_idle;
+  logic               more_beat;
+
+  assign count_idle = count_q - {{(COUNT_W-1){1'b0}}, pop};
+  assign count_beat = count_q + {{(COUNT_W-1){1'b0}}, !pop};
+  assign more_idle  = count_idle > COUNT_W'(1);
+  assign more_beat  = count_beat > COUNT_W'(1);
+
+  // in_valid arrives late from the port, so it only selects between the two
+  assign count_d = in_valid ? count_beat : count_idle;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -122,7 +135,7 @@ module rce_port_queue
         control_q        <= control_d;
       end
       next_control <= next_d;
-      next_valid   <= count_d > COUNT_W'(1);
+      next_valid   <= in_valid ? more_beat : more_idle;
     end
   end
 
