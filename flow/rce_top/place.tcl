@@ -52,10 +52,15 @@ foreach inst [$block getInsts] {
   if {$target eq ""} {
     continue
   }
+  # Into the channel on the pin's side of the block
   set box [[$target getInst] getBBox]
   set pin [$target getBBox]
   set x [expr {[$pin xMin]}]
-  set y [expr {[$box yMax] + 2 * $dbu}]
+  if {[$pin yMin] + [$pin yMax] < [$box yMin] + [$box yMax]} {
+    set y [expr {[$box yMin] - 4 * $dbu}]
+  } else {
+    set y [expr {[$box yMax] + 2 * $dbu}]
+  }
   foreach cell $chain {
     $cell setLocation $x $y
     $cell setPlacementStatus PLACED
