@@ -161,5 +161,75 @@ it. Section 2 states which of these were run and what they gave.
 2 Status of the cover
 =====================
 
-The runs named above are in the testbench, the protocol models and the
-flow. Their results are recorded in the run table and the README.
+The state of each cover is given in the following table. Bench runs are
+the twelve runs of the top-level testbench, which passed at every level in
+the sign-off command's bench group from commit ``810a2b2``. Model runs are
+``make model``, which last passed with every injected fault found.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 52 40
+
+   * - ID
+     - Run and result
+     - Open
+   * - DR-1
+     - Bench runs order and random pass. The message and pipeline models
+       pass.
+     - none
+   * - DR-2
+     - Bench run errors passes, with every broken-packet kind issued and
+       parked.
+     - none
+   * - DR-3
+     - Bench runs errors and commands pass (parked duplicate, re-arm with
+       parked entries).
+     - none
+   * - DR-4
+     - Bench runs reset_core, reset_min and reset_sweep pass. The RTL
+       four-state reset check passes.
+     - none
+   * - DR-5
+     - Bench run reset_apb passes.
+     - none
+   * - DR-6
+     - Bench workload gives 4.00 beats per cycle at 16 lanes. Bench run
+       backpressure passes.
+     - none
+   * - DR-7
+     - Slice trial global route: slack +4.8 ps, overflow recorded in run
+       R03.
+     - The sequencer's trial global route overflows (run R06). Detailed
+       routing of both is not done.
+   * - DR-8
+     - First synthesis counts in run R01. The outline follows the
+       synthesized area.
+     - The sequencer exceeds the partition's cell limit.
+   * - DR-9
+     - Bench run sensor gives 2 edges from alarm to pin.
+     - The maximum delay is not yet timed at SS on a routed layout.
+   * - DR-10
+     - ``make latency``: 11 edges at 16 lanes and 12 at 8, turnaround 3
+       and 4 cycles.
+     - none
+   * - DR-11
+     - Not run.
+     - Flat timing needs the routed partitions.
+   * - R2-1
+     - Bench run errors passes (broken final packet, issued and parked).
+     - none
+   * - R2-2
+     - Bench run commands passes (DISARM while parking and while summing,
+       then re-arm).
+     - none
+   * - R2-3
+     - Bench runs reset_sweep and reset_min pass with ``rst_n`` falling at
+       every phase of a transfer.
+     - none
+   * - R2-4
+     - Bench run errors passes (duplicate of a partly parked rank).
+     - none
+   * - R2-5
+     - Bench run errors passes (missing last followed by a good packet of
+       another operation).
+     - none

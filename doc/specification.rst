@@ -412,7 +412,36 @@ joined in series from west to east (slice 0, slice 1, sequencer, slice 2,
 slice 3), and the end is gated with ``test_mode`` at the west end because it
 crosses the whole strip. The top's own ``pclk`` and ``sns_clk`` flip-flops
 form chains 8 and 9. Chains are stitched by location after a first global
-placement. The partitions' chains are not stitched yet.
+placement, and every clock gate of a partition takes its test enable from
+``scan_en``.
+
+The chains traced from the placed netlists of commit ``9ae42c7`` are given
+in the following table. Lengths are in flip-flops. A chain's parity is 1
+when ``scan_out`` gives the complement of the bit shifted in.
+
+======================  ======  =============================================  ======================  =========
+Level                   Chains  Length                                         Parity 1 on             Flip-flops
+======================  ======  =============================================  ======================  =========
+rce_slice               8       1,236 (chains 0 and 4), 1,237 (others)         chains 1 to 3, 5 to 7   9,894
+rce_sequencer           8       4,002 (chains 0, 1, 3, 4, 6), 4,003 (2, 5, 7)  chains 2, 5, 7          32,019
+rce_top, chains 0 to 7  8       8,946 to 8,951, through all five partitions    chains 2, 5, 7          71,595
+rce_top, chain 8        1       202 (``pclk``)                                 none                    202
+rce_top, chain 9        1       67 (``sns_clk``, 22 on the falling edge)       chain 9                 67
+======================  ======  =============================================  ======================  =========
+
+Chain 9 starts with its falling-edge flip-flops, so a bit reaches
+``scan_out[9]`` 66 cycles after it is shifted in. The top's own 177 ``clk``
+flip-flops (reset pipeline, port gates, alarm synchronizer and the
+``clk`` side of the crossings) are on no chain yet, which is an open item.
+
+The scan shift check (``make scan-shift``) traces the chains from each
+placed netlist, holds ``scan_en`` and ``test_mode`` at 1, shifts random
+bits into every chain for longer than the longest chain, and compares each
+``scan_out`` with the chain's parity. The top runs with the partitions'
+placed netlists linked in, so chains 0 to 7 pass through every level. The
+simulation has zero delay, so it covers connectivity, the scan enables and
+the clock gates' test enables, not shift timing. Capture mode is not
+simulated.
 
 9 Verification
 ==============
@@ -426,7 +455,11 @@ slice's lanes bit for bit against NumPy, the slice's ports cycle by cycle,
 the sequencer's nine directed and random cases, and the APB block and
 sensor crossings. Own checks measure the latency and turnaround at 16 and
 8 lanes and hold every control output to known values after each reset in
-four-state simulation. The results are in the README and the run table.
+four-state simulation, on the RTL (``make reset-check``) and on the placed
+netlists of every level (``make x-reset``). The netlist check starts from
+X, holds each reset for its minimum length and then checks the valid,
+ready, credit, error and done outputs of the level for 200 cycles (400 at
+the top). The results are in the README and the run table.
 
 10 Sizes
 ========
