@@ -1,5 +1,5 @@
 # ============================================================================
-# flow.mk              Implementation flow: synthesis to placement by level
+# flow.mk              Implementation flow: synthesis to GDS by level
 # ============================================================================
 
 ifndef TOOLS_MK_INCLUDED
@@ -53,12 +53,30 @@ FLOW_COMMON     := flow/lib/platform.tcl flow/lib/open_level.tcl
 FLOW_FLOORPLAN  := $(FLOW_COMMON) flow/lib/stage_floorplan.tcl flow/lib/partition.tcl \
                    flow/lib/pins.tcl flow/lib/power_grid.tcl flow/lib/scan.tcl
 FLOW_PLACE      := $(FLOW_COMMON) flow/lib/stage_place.tcl flow/lib/scan.tcl flow/lib/partition.tcl
+FLOW_CTS        := $(FLOW_COMMON) flow/lib/stage_cts.tcl flow/lib/partition.tcl
+FLOW_ROUTE      := $(FLOW_COMMON) flow/lib/stage_route.tcl flow/lib/partition.tcl
+FLOW_FINISH     := $(FLOW_COMMON) flow/lib/stage_finish.tcl flow/lib/partition.tcl
 FLOW_ABSTRACT   := $(FLOW_COMMON) flow/lib/stage_abstract.tcl flow/lib/partition.tcl
 
 # Views of the top's blocks
 TOP_BLOCK_VIEWS := $(foreach level,$(FLOW_PARTITIONS),$(FLOW_BUILD)/$(level)/$(level).lef \
                      $(foreach corner,$(FLOW_CORNERS),$(FLOW_BUILD)/$(level)/$(level).$(corner).lib)) \
                    $(SENSOR_VIEWS)
+
+# ----------------------------------------------------------------------------
+# GDS merge settings
+# ----------------------------------------------------------------------------
+# The kit ships no GDS of the fakeram and fakeregfile macros, so their cells
+# stay empty. The top adds its partitions' own GDS.
+PYTHON_EXE      ?= python3
+GDS_TECH        := $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt
+GDS_LEFS         = $(shell echo 'source flow/lib/platform.tcl; puts [concat $$tech_lef $$cell_lefs $$sram_lefs]' | tclsh)
+GDS_CELLS        = $(shell echo 'source flow/lib/platform.tcl; \
+                     puts [lmap vt $$thresholds { string cat $$platform_dir/gds/asap7sc7p5t_28_$${vt}_220121a.gds }]' | tclsh)
+GDS_ALLOW_EMPTY := fake.*
+
+rce_top_GDS_LEFS  = $(filter %.lef,$(TOP_BLOCK_VIEWS))
+rce_top_GDS_CELLS = $(foreach level,$(FLOW_PARTITIONS),$(FLOW_BUILD)/$(level)/$(level).gds)
 
 # ----------------------------------------------------------------------------
 # Equivalence settings
@@ -95,7 +113,7 @@ endef
 .PHONY: flow-force
 flow-force:
 
-# Abstract and one corner's timing view of a placed level
+# Abstract and one corner's timing view of a finished level
 # $(call write_views,LEVEL,CORNER)
 write_views = $(call run_stage,$(FLOW_BUILD)/$(1)/logs/abstract_$(2).log,FLOW_LEVEL=$(1) \
   FLOW_BUILD=$(FLOW_BUILD)/$(1) FLOW_THREADS=$(FLOW_THREADS) FLOW_CORNER=$(2) \
@@ -134,10 +152,56 @@ $$($(1)_DIR)/$(1).placed.odb: $$($(1)_DIR)/place.stamp
 	@rm -f $$@
 	$$(call run_stage,$$($(1)_DIR)/logs/place.log,FLOW_LEVEL=$(1) FLOW_BUILD=$$($(1)_DIR) FLOW_THREADS=$$(FLOW_THREADS) $$(call layout,flow/lib/stage_place.tcl))
 
-# Abstract LEF and a timing view for each corner, each in a session of its own
-$$($(1)_DIR)/abstract.stamp: $$($(1)_DIR)/$(1).placed.odb flow-force
-	$$(call content_stamp,$$@,$$< $$(FLOW_ABSTRACT) flow/$(1)/setup.tcl \
-	  constraints/$(1).func.sdc $$($(1)_SDC),$$(layout_version) $$(FLOW_CORNERS))
+# Clock tree, port budgets after the tree and repair at both corners
+$$($(1)_DIR)/cts.stamp: $$($(1)_DIR)/$(1).placed.odb flow-force
+	$$(call content_stamp,$$@,$$< $$(FLOW_CTS) flow/$(1)/setup.tcl flow/$(1)/clock.tcl \
+	  constraints/$(1).func.sdc $$($(1)_SDC) $(if $(filter rce_top,$(1)),$$(TOP_BLOCK_VIEWS)),$$(layout_version))
+
+$$($(1)_DIR)/$(1).cts.odb: $$($(1)_DIR)/cts.stamp
+	@rm -f $$@
+	$$(call run_stage,$$($(1)_DIR)/logs/cts.log,FLOW_LEVEL=$(1) FLOW_BUILD=$$($(1)_DIR) FLOW_THREADS=$$(FLOW_THREADS) $$(call layout,flow/lib/stage_cts.tcl))
+
+# Global route, repair on global routes, antennas and detailed route
+$$($(1)_DIR)/route.stamp: $$($(1)_DIR)/$(1).cts.odb flow-force
+	$$(call content_stamp,$$@,$$< $$(FLOW_ROUTE) flow/$(1)/setup.tcl flow/$(1)/clock.tcl $$(wildcard flow/$(1)/route.tcl) \
+	  constraints/$(1).func.sdc $$($(1)_SDC) $(if $(filter rce_top,$(1)),$$(TOP_BLOCK_VIEWS)),$$(layout_version))
+
+$$($(1)_DIR)/$(1).routed.odb: $$($(1)_DIR)/route.stamp
+	@rm -f $$@
+	$$(call run_stage,$$($(1)_DIR)/logs/route.log,FLOW_LEVEL=$(1) FLOW_BUILD=$$($(1)_DIR) FLOW_THREADS=$$(FLOW_THREADS) $$(call layout,flow/lib/stage_route.tcl))
+	@grep -E "GRT-9010|GRT-9011|DRT-9910" $$($(1)_DIR)/logs/route.log | tail -n 3 || true
+
+# Fill, final database, DEF and netlist, parasitics of each corner and the
+# final report
+$$($(1)_DIR)/finish.stamp: $$($(1)_DIR)/$(1).routed.odb flow-force
+	$$(call content_stamp,$$@,$$< $$(FLOW_FINISH) flow/$(1)/setup.tcl \
+	  constraints/$(1).func.sdc $$($(1)_SDC) $(if $(filter rce_top,$(1)),$$(TOP_BLOCK_VIEWS)),$$(layout_version) $$(FLOW_CORNERS))
+
+$$($(1)_DIR)/$(1).final.odb: $$($(1)_DIR)/finish.stamp
+	@rm -f $$@
+	$$(call run_stage,$$($(1)_DIR)/logs/finish.log,FLOW_LEVEL=$(1) FLOW_BUILD=$$($(1)_DIR) FLOW_THREADS=$$(FLOW_THREADS) $$(call layout,flow/lib/stage_finish.tcl))
+	@cat $$($(1)_DIR)/reports/final_summary.txt
+
+$$($(1)_DIR)/$(1).final.def $$($(1)_DIR)/$(1).final.v \
+  $$(foreach corner,$$(FLOW_CORNERS),$$($(1)_DIR)/$(1).$$(corner).spef): $$($(1)_DIR)/$(1).final.odb
+
+# GDS of the finished level
+$$($(1)_DIR)/gds.stamp: $$($(1)_DIR)/$(1).final.def $(if $(filter rce_top,$(1)),$$(rce_top_GDS_CELLS)) flow-force
+	$$(call content_stamp,$$@,$$< flow/lib/merge_gds.py flow/lib/platform.tcl \
+	  $(if $(filter rce_top,$(1)),$$(rce_top_GDS_LEFS) $$(rce_top_GDS_CELLS)),$$(GDS_ALLOW_EMPTY))
+
+$$($(1)_DIR)/$(1).gds: $$($(1)_DIR)/gds.stamp
+	@rm -f $$@
+	$$(call run_stage,$$($(1)_DIR)/logs/gds.log,$$(PYTHON_EXE) flow/lib/merge_gds.py \
+	  --def $$($(1)_DIR)/$(1).final.def --top $(1) --tech $$(GDS_TECH) \
+	  --lef $$(GDS_LEFS) $$($(1)_GDS_LEFS) --gds $$(GDS_CELLS) $$($(1)_GDS_CELLS) \
+	  --allow-empty '$$(GDS_ALLOW_EMPTY)' --out $$@)
+
+# Abstract LEF and a timing view for each corner of the finished level, each
+# in a session of its own
+$$($(1)_DIR)/abstract.stamp: $$($(1)_DIR)/$(1).final.odb flow-force
+	$$(call content_stamp,$$@,$$< $$(foreach corner,$$(FLOW_CORNERS),$$($(1)_DIR)/$(1).$$(corner).spef) \
+	  $$(FLOW_ABSTRACT) flow/$(1)/setup.tcl constraints/$(1).func.sdc $$($(1)_SDC),$$(layout_version) $$(FLOW_CORNERS))
 
 $$($(1)_DIR)/$(1).lef: $$($(1)_DIR)/abstract.stamp
 	@rm -f $$@ $$(foreach corner,$$(FLOW_CORNERS),$$($(1)_DIR)/$(1).$$(corner).lib)
@@ -198,11 +262,16 @@ check-floorplan-$(1): $$($(1)_DIR)/$(1).placed.odb
 	@tail -n 1 $$($(1)_DIR)/logs/check_floorplan.log
 
 .PHONY: synth-$(1) floorplan-$(1) place-$(1) abstract-$(1) picture-$(1) check-floorplan-$(1) \
-        netlist-$(1) equivalence-$(1) equivalence-fault-$(1) congestion-$(1)
+        netlist-$(1) equivalence-$(1) equivalence-fault-$(1) congestion-$(1) \
+        cts-$(1) route-$(1) finish-$(1) gds-$(1)
 congestion-$(1): $$($(1)_DIR)/reports/groute_congestion.rpt
 synth-$(1): $$($(1)_DIR)/$(1).synth.v
 floorplan-$(1): $$($(1)_DIR)/$(1).floorplan.odb
 place-$(1): $$($(1)_DIR)/$(1).placed.odb
+cts-$(1): $$($(1)_DIR)/$(1).cts.odb
+route-$(1): $$($(1)_DIR)/$(1).routed.odb
+finish-$(1): $$($(1)_DIR)/$(1).final.odb
+gds-$(1): $$($(1)_DIR)/$(1).gds
 abstract-$(1): $$($(1)_DIR)/$(1).lef
 picture-$(1): doc/images/$(1).png
 netlist-$(1): $$($(1)_DIR)/$(1).placed.v
@@ -215,10 +284,14 @@ $(foreach level,$(FLOW_LEVELS),$(eval $(call level_rules,$(level))))
 # Whole flow
 # ----------------------------------------------------------------------------
 .PHONY: synth floorplan place abstract pictures check-floorplan netlist equivalence \
-        equivalence-fault congestion
+        equivalence-fault congestion cts route finish gds
 synth:           $(foreach level,$(FLOW_LEVELS),synth-$(level))
 floorplan:       $(foreach level,$(FLOW_LEVELS),floorplan-$(level))
 place:           $(foreach level,$(FLOW_LEVELS),place-$(level))
+cts:             $(foreach level,$(FLOW_LEVELS),cts-$(level))
+route:           $(foreach level,$(FLOW_LEVELS),route-$(level))
+finish:          $(foreach level,$(FLOW_LEVELS),finish-$(level))
+gds:             $(foreach level,$(FLOW_LEVELS),gds-$(level))
 abstract:        $(foreach level,$(FLOW_PARTITIONS),abstract-$(level))
 pictures:        $(foreach level,$(FLOW_LEVELS),picture-$(level))
 check-floorplan: $(foreach level,$(FLOW_LEVELS),check-floorplan-$(level))

@@ -2,8 +2,9 @@
 # open_level.tcl       Views, netlist or database and constraints of a level
 # ============================================================================
 
-# Sourced at the start of every layout stage, with level, corner, mode and
-# either netlist or database set.
+# Sourced at the start of every layout stage, with level, mode and either
+# netlist or database set, and either corner (one corner) or corners (a
+# list, the first of which leads).
 source flow/lib/platform.tcl
 source flow/$level/setup.tcl
 
@@ -11,15 +12,34 @@ read_lef $tech_lef
 foreach lef [concat $cell_lefs $sram_lefs] {
   read_lef $lef
 }
-foreach lib [corner_libraries $corner] {
-  read_liberty $lib
-}
-
-# The top reads its partitions and the sensor as blocks.
 if {$level eq "rce_top"} {
   foreach block $top_blocks {
     read_lef [dict get $block lef]
-    read_liberty [dict get $block $corner]
+  }
+}
+
+# Liberty by corner. The top reads its partitions and the sensor as blocks.
+if {[info exists corners]} {
+  define_corners {*}$corners
+  set corner [lindex $corners 0]
+  foreach view_corner $corners {
+    foreach lib [corner_libraries $view_corner] {
+      read_liberty -corner $view_corner $lib
+    }
+    if {$level eq "rce_top"} {
+      foreach block $top_blocks {
+        read_liberty -corner $view_corner [dict get $block $view_corner]
+      }
+    }
+  }
+} else {
+  foreach lib [corner_libraries $corner] {
+    read_liberty $lib
+  }
+  if {$level eq "rce_top"} {
+    foreach block $top_blocks {
+      read_liberty [dict get $block $corner]
+    }
   }
 }
 

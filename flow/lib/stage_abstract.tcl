@@ -8,14 +8,18 @@ set level    $::env(FLOW_LEVEL)
 set corner   $::env(FLOW_CORNER)
 set mode     func
 set build    $::env(FLOW_BUILD)
-set database $build/$level.placed.odb
+set database $build/$level.final.odb
 
 # The constraints then leave out the input driver, which the view would
 # otherwise count into every arc.
 set timing_view 1
+set ::clock_tree_built 1
 source flow/lib/open_level.tcl
 
-estimate_parasitics -placement
+# Port budgets again, once the extracted tree gives the mean arrival
+read_spef $build/$level.$corner.spef
+read_sdc constraints/$level.$mode.sdc
+
 write_timing_model -library_name ${level}_$corner -cell_name $level $build/$level.$corner.lib
 
 if {$corner eq "slow"} {

@@ -14,6 +14,15 @@ set clock_wire_layer M5
 # registers stay within the sign-off's 30 ps of the mean
 set cts_max_skew     20
 
+# The tree is built at the slow corner, where edges are slower than at the
+# typical corner that bounds clock pins at 60 ps.
+set cts_max_slew     50
+
 # The regfiles' clock pins leave the macro tree and hang on the register
 # tree, so that they are not clocked ahead of the lanes' flops.
 set sram_clock_pins  {rclk wclk}
+set sram_clock_buffer BUFx8_ASAP7_75t_L
+
+# Repair margins after the tree
+set cts_setup_margin 10
+set cts_hold_margin  10

@@ -1,0 +1,78 @@
+# ============================================================================
+# stage_route.tcl      Global route, repair, antennas and detailed route
+# ============================================================================
+
+set level    $::env(FLOW_LEVEL)
+set corners  {slow fast}
+set mode     func
+set build    $::env(FLOW_BUILD)
+set database $build/$level.cts.odb
+set ::clock_tree_built 1
+source flow/lib/open_level.tcl
+source flow/$level/clock.tcl
+
+set report $build/reports
+file mkdir $report
+
+# ----------------------------------------------------------------------------
+# Global route
+# ----------------------------------------------------------------------------
+# A level's route.tcl may cut the capacity of single layers where its
+# congestion map shows the need, or change the margins. Overflow stops the
+# stage here, ahead of detailed routing.
+set_routing_layers -signal $min_routing_layer-$max_routing_layer \
+  -clock $clock_wire_layer-$max_routing_layer
+set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer 0.3
+set route_setup_margin 0
+set route_hold_margin  10
+if {[file exists flow/$level/route.tcl]} {
+  source flow/$level/route.tcl
+}
+global_route -verbose -congestion_report_file $report/groute_congestion.rpt
+
+# ----------------------------------------------------------------------------
+# Repair on global routes
+# ----------------------------------------------------------------------------
+# Port budgets are taken again from the tree as the routes price it.
+estimate_parasitics -global_routing
+read_sdc constraints/$level.$mode.sdc
+
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin $route_setup_margin
+repair_timing -hold -hold_margin $route_hold_margin
+detailed_placement
+check_placement
+global_connect
+global_route -end_incremental -congestion_report_file $report/groute_congestion_repaired.rpt
+
+estimate_parasitics -global_routing
+file delete $report/groute_slack.txt
+foreach view_corner $corners {
+  report_check_types -max_delay -min_delay -max_slew -max_capacitance \
+    -scenes $view_corner -digits 1 >> $report/groute_slack.txt
+}
+report_tns -digits 1               >> $report/groute_slack.txt
+report_tns -min -digits 1          >> $report/groute_slack.txt
+report_checks -path_delay max -group_path_count 5 > $report/groute_paths.txt
+
+# ----------------------------------------------------------------------------
+# Antennas
+# ----------------------------------------------------------------------------
+# The kit's technology LEF has no antenna rules and the kit no diode cell,
+# so a repair, should the check find anything, uses bridges alone.
+set antenna_count [check_antennas -report_file $report/groute_antenna.txt]
+if {$antenna_count > 0} {
+  repair_antennas -jumper_only
+  check_antennas -report_file $report/groute_antenna_repaired.txt
+}
+
+write_db $build/$level.groute.odb
+
+# ----------------------------------------------------------------------------
+# Detailed route
+# ----------------------------------------------------------------------------
+detailed_route -output_drc $report/route_drc.rpt -droute_end_iter 64 -verbose 1 \
+  -bottom_routing_layer $min_routing_layer -top_routing_layer $max_routing_layer
+
+write_db $build/$level.routed.odb
