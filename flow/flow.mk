@@ -26,6 +26,12 @@ rce_slice_BOXES     :=
 rce_sequencer_BOXES :=
 rce_top_BOXES       := rce_slice rce_sequencer td_sensor
 
+# Database that a partition's views come from. The sequencer does not route
+# yet (global route overflows), so the top is built on its clock-tree
+# database, with estimated wires, until it does.
+rce_slice_VIEW_SOURCE     := final
+rce_sequencer_VIEW_SOURCE := cts
+
 rce_slice_PICTURE     := 500
 rce_sequencer_PICTURE := 700
 rce_top_PICTURE       := 1200
@@ -75,6 +81,9 @@ GDS_CELLS        = $(shell echo 'source flow/lib/platform.tcl; \
                      puts [lmap vt $$thresholds { string cat $$platform_dir/gds/asap7sc7p5t_28_$${vt}_220121a.gds }]' | tclsh)
 GDS_ALLOW_EMPTY := fake.*
 
+# The sensor is a black box whose layout is merged at chip level.
+rce_top_GDS_ALLOW_EMPTY := fake.*|td_sensor
+
 rce_top_GDS_LEFS  = $(filter %.lef,$(TOP_BLOCK_VIEWS))
 rce_top_GDS_CELLS = $(foreach level,$(FLOW_PARTITIONS),$(FLOW_BUILD)/$(level)/$(level).gds)
 
@@ -117,6 +126,7 @@ flow-force:
 # $(call write_views,LEVEL,CORNER)
 write_views = $(call run_stage,$(FLOW_BUILD)/$(1)/logs/abstract_$(2).log,FLOW_LEVEL=$(1) \
   FLOW_BUILD=$(FLOW_BUILD)/$(1) FLOW_THREADS=$(FLOW_THREADS) FLOW_CORNER=$(2) \
+  FLOW_VIEW_SOURCE=$($(1)_VIEW_SOURCE) \
   $(call layout,flow/lib/stage_abstract.tcl))
 
 # ----------------------------------------------------------------------------
@@ -188,20 +198,20 @@ $$($(1)_DIR)/$(1).final.def $$($(1)_DIR)/$(1).final.v \
 # GDS of the finished level
 $$($(1)_DIR)/gds.stamp: $$($(1)_DIR)/$(1).final.def $(if $(filter rce_top,$(1)),$$(rce_top_GDS_CELLS)) flow-force
 	$$(call content_stamp,$$@,$$< flow/lib/merge_gds.py flow/lib/platform.tcl \
-	  $(if $(filter rce_top,$(1)),$$(rce_top_GDS_LEFS) $$(rce_top_GDS_CELLS)),$$(GDS_ALLOW_EMPTY))
+	  $(if $(filter rce_top,$(1)),$$(rce_top_GDS_LEFS) $$(rce_top_GDS_CELLS)),$$(or $$($(1)_GDS_ALLOW_EMPTY),$$(GDS_ALLOW_EMPTY)))
 
 $$($(1)_DIR)/$(1).gds: $$($(1)_DIR)/gds.stamp
 	@rm -f $$@
 	$$(call run_stage,$$($(1)_DIR)/logs/gds.log,$$(PYTHON_EXE) flow/lib/merge_gds.py \
 	  --def $$($(1)_DIR)/$(1).final.def --top $(1) --tech $$(GDS_TECH) \
 	  --lef $$(GDS_LEFS) $$($(1)_GDS_LEFS) --gds $$(GDS_CELLS) $$($(1)_GDS_CELLS) \
-	  --allow-empty '$$(GDS_ALLOW_EMPTY)' --out $$@)
+	  --allow-empty '$$(or $$($(1)_GDS_ALLOW_EMPTY),$$(GDS_ALLOW_EMPTY))' --out $$@)
 
 # Abstract LEF and a timing view for each corner of the finished level, each
 # in a session of its own
-$$($(1)_DIR)/abstract.stamp: $$($(1)_DIR)/$(1).final.odb flow-force
-	$$(call content_stamp,$$@,$$< $$(foreach corner,$$(FLOW_CORNERS),$$($(1)_DIR)/$(1).$$(corner).spef) \
-	  $$(FLOW_ABSTRACT) flow/$(1)/setup.tcl constraints/$(1).func.sdc $$($(1)_SDC),$$(layout_version) $$(FLOW_CORNERS))
+$$($(1)_DIR)/abstract.stamp: $$($(1)_DIR)/$(1).$$($(1)_VIEW_SOURCE).odb flow-force
+	$$(call content_stamp,$$@,$$< $$(if $$(filter final,$$($(1)_VIEW_SOURCE)),$$(foreach corner,$$(FLOW_CORNERS),$$($(1)_DIR)/$(1).$$(corner).spef)) \
+	  $$(FLOW_ABSTRACT) flow/$(1)/setup.tcl constraints/$(1).func.sdc $$($(1)_SDC),$$(layout_version) $$(FLOW_CORNERS) $$($(1)_VIEW_SOURCE))
 
 $$($(1)_DIR)/$(1).lef: $$($(1)_DIR)/abstract.stamp
 	@rm -f $$@ $$(foreach corner,$$(FLOW_CORNERS),$$($(1)_DIR)/$(1).$$(corner).lib)

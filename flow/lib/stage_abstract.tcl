@@ -8,7 +8,8 @@ set level    $::env(FLOW_LEVEL)
 set corner   $::env(FLOW_CORNER)
 set mode     func
 set build    $::env(FLOW_BUILD)
-set database $build/$level.final.odb
+set source   $::env(FLOW_VIEW_SOURCE)
+set database $build/$level.$source.odb
 
 # The constraints then leave out the input driver, which the view would
 # otherwise count into every arc.
@@ -16,8 +17,13 @@ set timing_view 1
 set ::clock_tree_built 1
 source flow/lib/open_level.tcl
 
-# Port budgets again, once the extracted tree gives the mean arrival
-read_spef $build/$level.$corner.spef
+# Port budgets again, once the extracted tree gives the mean arrival. A
+# view from the clock-tree database has only estimated wires.
+if {$source eq "final"} {
+  read_spef $build/$level.$corner.spef
+} else {
+  estimate_parasitics -placement
+}
 read_sdc constraints/$level.$mode.sdc
 
 write_timing_model -library_name ${level}_$corner -cell_name $level $build/$level.$corner.lib
