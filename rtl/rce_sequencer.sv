@@ -92,8 +92,10 @@ module rce_sequencer
   logic [PORTS-1:0][BEAT_W-1:0]  head_beat;
   logic [PORTS-1:0]              next_valid;
   logic [PORTS-1:0][BEAT_W-1:DATA_W] next_control;
-  logic [PORTS-1:0][BEAT_W-1:DATA_W] head_control_next;
-  logic [PORTS-1:0][BEAT_W-1:DATA_W] next_control_next;
+  logic [PORTS-1:0]              head_from_input;
+  logic [PORTS-1:0]              next_from_input;
+  logic [PORTS-1:0][BEAT_W-1:DATA_W] head_stored_next;
+  logic [PORTS-1:0][BEAT_W-1:DATA_W] next_stored_next;
   logic [PORTS-1:0]              credit;
 
   assign in_valid = {east_pass_valid, east_beat_valid, west_beat_valid, west_pass_valid};
@@ -111,8 +113,10 @@ module rce_sequencer
       .head_beat  (head_beat[p]),
       .next_valid       (next_valid[p]),
       .next_control     (next_control[p]),
-      .head_control_next (head_control_next[p]),
-      .next_control_next (next_control_next[p]),
+      .head_from_input  (head_from_input[p]),
+      .next_from_input  (next_from_input[p]),
+      .head_stored_next (head_stored_next[p]),
+      .next_stored_next (next_stored_next[p]),
       .credit     (credit[p])
     );
   end
@@ -556,13 +560,16 @@ module rce_sequencer
   logic [RANK_W-1:0]             replay_rank;
 
   // Entry being judged: the head when its verdict is missing, else the
-  // entry behind it. Its operation is decoded into a register.
-  logic [PORTS-1:0][OP_W-1:0]    judge_op_next;
+  // entry behind it. Its operation is decoded into a register, and an
+  // arriving beat is decoded apart because it reaches the pins late.
+  logic [PORTS-1:0]              judge_from_input;
+  logic [PORTS-1:0][OP_W-1:0]    judge_stored_op;
   logic [PORTS-1:0][OPS-1:0]     judge_onehot;
 
   always_ff @(posedge clk) begin
     for (int p = 0; p < PORTS; p++) begin
-      judge_onehot[p] <= OPS'(1) << judge_op_next[p];
+      judge_onehot[p] <= judge_from_input[p] ? OPS'(1) << in_beat[p][BEAT_OP_LO +: OP_W]
+                                             : OPS'(1) << judge_stored_op[p];
     end
   end
 
@@ -723,9 +730,13 @@ module rce_sequencer
       .next_rank           (next_rank[p]),
       .next_line           (next_line[p]),
       .next_last           (next_last[p]),
-      .head_control_next   (head_control_next[p]),
-      .next_control_next   (next_control_next[p]),
-      .judge_op_next       (judge_op_next[p]),
+      .in_control          (in_beat[p][BEAT_W-1:DATA_W]),
+      .head_from_input     (head_from_input[p]),
+      .next_from_input     (next_from_input[p]),
+      .head_stored_next    (head_stored_next[p]),
+      .next_stored_next    (next_stored_next[p]),
+      .judge_from_input    (judge_from_input[p]),
+      .judge_stored_op     (judge_stored_op[p]),
       .judge_op            (judge_op[p]),
       .judge_rank          (judge_rank[p]),
       .look_state          (look_state[p]),

@@ -197,6 +197,11 @@ module rce_drain
   // ==========================================================================
   logic               drain_valid_q;
   logic [DRAIN_W-1:0] drain_q;
+  logic               drain_west_q;
+  logic [DRAIN_W-1:0] west_drain_q;
+  logic [DRAIN_W-1:0] east_drain_q;
+  logic               west_drain_clk;
+  logic               east_drain_clk;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -207,12 +212,38 @@ module rce_drain
   end
 
   // The side and cycle of every return are known from the pull, so the
-  // input register is steered by the schedule and not by the late valids.
+  // input registers are steered by the schedule and not by the late valids.
+  // Each side has a register of its own, placed at its pins, and the side
+  // is chosen after the registers because the two edges are far apart.
+  rce_clock_gate u_west_drain_gate (
+    .clk         (clk),
+    .enable      (return_busy_q[1] && return_west_q[1]),
+    .test_enable (scan_en),
+    .gated_clk   (west_drain_clk)
+  );
+
+  rce_clock_gate u_east_drain_gate (
+    .clk         (clk),
+    .enable      (return_busy_q[1] && !return_west_q[1]),
+    .test_enable (scan_en),
+    .gated_clk   (east_drain_clk)
+  );
+
+  always_ff @(posedge west_drain_clk) begin
+    west_drain_q <= west_drain;
+  end
+
+  always_ff @(posedge east_drain_clk) begin
+    east_drain_q <= east_drain;
+  end
+
   always_ff @(posedge clk) begin
     if (return_busy_q[1]) begin
-      drain_q <= return_west_q[1] ? west_drain : east_drain;
+      drain_west_q <= return_west_q[1];
     end
   end
+
+  assign drain_q = drain_west_q ? west_drain_q : east_drain_q;
 
   // ==========================================================================
   // Result queue

@@ -59,6 +59,7 @@ module rce_fixup
   logic               row_pending;
   logic               row_valid;
   logic [OP_W-1:0]    row_op;
+  logic [OP_W-1:0]    row_op_next;
   logic [SOURCES-1:0] row_early;
   logic [SOURCES-1:0] early_mask;
   logic [SOURCES-1:0] row_stored;
@@ -80,6 +81,7 @@ module rce_fixup
     .pending         (row_pending),
     .row_valid       (row_valid),
     .row_op          (row_op),
+    .row_op_next     (row_op_next),
     .row_stored      (row_stored),
     .early_mask      (early_mask)
   );
@@ -91,7 +93,17 @@ module rce_fixup
     .index (done_expected)
   );
 
-  assign row_have       = row_valid && row_op == op_q;
+  // Row copy match, compared a cycle early from the next values
+  logic [OP_W-1:0] op_next;
+  logic            row_match_q;
+
+  assign op_next = !rst_n ? '0 : !active_q ? first_op : op_q;
+
+  always_ff @(posedge clk) begin
+    row_match_q <= row_op_next == op_next;
+  end
+
+  assign row_have       = row_valid && row_match_q;
   assign row_request    = active_q && waiting[op_q] && !row_have && !row_pending && !row_return;
   assign row_request_op = op_q;
   assign done_valid     = active_q && waiting[op_q] && row_have;
@@ -108,5 +120,10 @@ module rce_fixup
       active_q <= 1'b0;
     end
   end
+
+`ifndef SYNTHESIS
+  assert_row_match : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    row_have == (row_valid && row_op == op_q));
+`endif
 
 endmodule

@@ -96,17 +96,17 @@ module rce_park_index
     end
   end
 
+  // An entry keeps its operation and rank while it is valid, so they are
+  // read in the cycle of the write and registered with the entry.
   always_ff @(posedge clk) begin
     event_op_q        <= expected_op;
     event_rank_q      <= expected_rank;
     completed_entry_q <= write_entry;
+    completed_op_q    <= op_q[write_entry];
+    completed_rank_q  <= rank_q[write_entry];
   end
 
-  // An entry keeps its operation and rank while it is valid, so they are
-  // read after the write entry has been registered.
-  assign completed_op_q   = op_q[completed_entry_q];
-  assign completed_rank_q = rank_q[completed_entry_q];
-  assign completed_ready  = op_expected[completed_op_q] == completed_rank_q;
+  assign completed_ready = op_expected[completed_op_q] == completed_rank_q;
 
   // ==========================================================================
   // Entries
@@ -242,14 +242,24 @@ module rce_park_index
     removed_rank <= rank_q[removed_first];
   end
 
-  always_comb begin
-    removed_count = '0;
-    used          = '0;
-    for (int e = 0; e < ENTRIES; e++) begin
-      removed_count = removed_count + {5'd0, removing_q[e]};
-      used          = used + {5'd0, valid_q[e]};
+  // Entry counts as trees: bytes first, then pairs of sums
+  function automatic logic [5:0] count_entries(input logic [ENTRIES-1:0] bits);
+    logic [3:0][3:0] byte_count;
+    logic [1:0][4:0] pair_count;
+    for (int b = 0; b < 4; b++) begin
+      byte_count[b] = '0;
+      for (int i = 0; i < 8; i++) begin
+        byte_count[b] = byte_count[b] + {3'd0, bits[8*b+i]};
+      end
     end
-  end
+    for (int k = 0; k < 2; k++) begin
+      pair_count[k] = {1'b0, byte_count[2*k]} + {1'b0, byte_count[2*k+1]};
+    end
+    return {1'b0, pair_count[0]} + {1'b0, pair_count[1]};
+  endfunction
+
+  assign removed_count = count_entries(removing_q);
+  assign used          = count_entries(valid_q);
 
 `ifndef SYNTHESIS
   assert_alloc_free : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)

@@ -26,12 +26,17 @@ module rce_port_context
   input  logic [LINE_W-1:0]             next_line,
   input  logic                          next_last,
 
-  // Control fields of the head and of the entry behind it next cycle
-  input  logic [BEAT_W-1:DATA_W]        head_control_next,
-  input  logic [BEAT_W-1:DATA_W]        next_control_next,
+  // Control fields of the head and of the entry behind it next cycle,
+  // either the arriving beat or stored fields
+  input  logic [BEAT_W-1:DATA_W]        in_control,
+  input  logic                          head_from_input,
+  input  logic                          next_from_input,
+  input  logic [BEAT_W-1:DATA_W]        head_stored_next,
+  input  logic [BEAT_W-1:DATA_W]        next_stored_next,
 
   // Operation of the entry being judged
-  output logic [OP_W-1:0]               judge_op_next,
+  output logic                          judge_from_input,
+  output logic [OP_W-1:0]               judge_stored_op,
   output logic [OP_W-1:0]               judge_op,
   output logic [RANK_W-1:0]             judge_rank,
   input  logic [1:0]                    look_state,
@@ -152,6 +157,7 @@ module rce_port_context
   logic               row_pending;
   logic               row_valid;
   logic [OP_W-1:0]    row_op;
+  logic [OP_W-1:0]    row_op_next;
   logic [SOURCES-1:0] early_mask;
   logic [SOURCES-1:0] row_stored;
   logic               row_have_head;
@@ -173,13 +179,11 @@ module rce_port_context
     .pending         (row_pending),
     .row_valid       (row_valid),
     .row_op          (row_op),
+    .row_op_next     (row_op_next),
     .row_stored      (row_stored),
     .early_mask      (early_mask)
   );
 
-
-  assign row_have_head    = row_valid && row_op == head_op;
-  assign row_have_context = row_valid && row_op == op_q;
 
   // ==========================================================================
   // Verdicts
@@ -300,36 +304,98 @@ module rce_port_context
   // The fields of the entry to judge are registered, chosen by the next
   // value of judge_head_q, so that the lookups start from flops.
   logic [BEAT_W-1:DATA_W] item_next;
+  logic [BEAT_W-1:DATA_W] item_stored_next;
   logic [BEAT_W-1:DATA_W] item_q;
+  logic                   item_from_input;
 
-  assign item_next = judge_head_d ? head_control_next : next_control_next;
+  assign item_from_input  = judge_head_d ? head_from_input : next_from_input;
+  assign item_stored_next = judge_head_d ? head_stored_next : next_stored_next;
+  assign item_next        = item_from_input ? in_control : item_stored_next;
 
   // Both candidates' ranks are decoded ahead of the choice, which settles
-  // late.
-  logic [SOURCES-1:0] head_rank_onehot_q;
-  logic [SOURCES-1:0] next_rank_onehot_q;
+  // late. The arriving beat reaches the partition late in the cycle and far
+  // from here, so the registers hold the rank as two one-hot halves, which
+  // are combined after the choice.
+  localparam int HALF_W = RANK_W / 2;
+  localparam int HALVES = 1 << HALF_W;
+
+  typedef struct packed {
+    logic [HALVES-1:0] high;
+    logic [HALVES-1:0] low;
+  } rank_halves_t;
+
+  function automatic rank_halves_t split_rank(input logic [RANK_W-1:0] rank);
+    rank_halves_t halves;
+    halves.high = HALVES'(1) << rank[HALF_W +: HALF_W];
+    halves.low  = HALVES'(1) << rank[HALF_W-1:0];
+    return halves;
+  endfunction
+
+  rank_halves_t in_rank_halves;
+  rank_halves_t head_rank_halves_q;
+  rank_halves_t next_rank_halves_q;
+  rank_halves_t item_rank_halves;
+
+  assign in_rank_halves = split_rank(in_control[BEAT_RANK_LO +: RANK_W]);
 
   always_ff @(posedge clk) begin
     item_q             <= item_next;
-    head_rank_onehot_q <= SOURCES'(1) << head_control_next[BEAT_RANK_LO +: RANK_W];
-    next_rank_onehot_q <= SOURCES'(1) << next_control_next[BEAT_RANK_LO +: RANK_W];
+    head_rank_halves_q <= head_from_input ? in_rank_halves
+                        : split_rank(head_stored_next[BEAT_RANK_LO +: RANK_W]);
+    next_rank_halves_q <= next_from_input ? in_rank_halves
+                        : split_rank(next_stored_next[BEAT_RANK_LO +: RANK_W]);
   end
 
-  assign item_rank_onehot = judge_head_q ? head_rank_onehot_q : next_rank_onehot_q;
+  // Row copy matches, compared a cycle early from the next values. The
+  // arriving beat is compared bit by bit and reduced after the register.
+  logic [OP_W-1:0] in_op;
+  logic [OP_W-1:0] op_next;
+  logic [OP_W-1:0] row_match_bits_q;
+  logic            row_match_input;
+  logic            row_match_head_q;
+  logic            row_match_item_q;
+  logic            row_match_context_q;
+  logic            head_input_q;
+  logic            item_input_q;
 
-  assign item_malformed = item_q[BEAT_MALFORMED];
-  assign item_op        = item_q[BEAT_OP_LO +: OP_W];
-  assign item_rank      = item_q[BEAT_RANK_LO +: RANK_W];
-  assign item_line      = item_q[BEAT_LINE_LO +: LINE_W];
-  assign item_last      = item_q[BEAT_LAST];
-  assign item_fp        = item_q[BEAT_FP];
-  assign judge_op_next  = item_next[BEAT_OP_LO +: OP_W];
-  assign judge_op       = item_op;
-  assign judge_rank     = item_rank;
+  assign in_op   = in_control[BEAT_OP_LO +: OP_W];
+  assign op_next = !rst_n ? '0 : in_head ? head_op : op_q;
+
+  always_ff @(posedge clk) begin
+    row_match_bits_q    <= row_op_next ~^ in_op;
+    row_match_head_q    <= row_op_next == head_stored_next[BEAT_OP_LO +: OP_W];
+    row_match_item_q    <= row_op_next == item_stored_next[BEAT_OP_LO +: OP_W];
+    row_match_context_q <= row_op_next == op_next;
+    head_input_q        <= head_from_input;
+    item_input_q        <= item_from_input;
+  end
+
+  assign row_match_input  = &row_match_bits_q;
+  assign row_have_head    = row_valid && (head_input_q ? row_match_input : row_match_head_q);
+  assign row_have_context = row_valid && row_match_context_q;
+
+  assign item_rank_halves = judge_head_q ? head_rank_halves_q : next_rank_halves_q;
+
+  always_comb begin
+    for (int i = 0; i < SOURCES; i++) begin
+      item_rank_onehot[i] = item_rank_halves.high[i / HALVES] && item_rank_halves.low[i % HALVES];
+    end
+  end
+
+  assign item_malformed   = item_q[BEAT_MALFORMED];
+  assign item_op          = item_q[BEAT_OP_LO +: OP_W];
+  assign item_rank        = item_q[BEAT_RANK_LO +: RANK_W];
+  assign item_line        = item_q[BEAT_LINE_LO +: LINE_W];
+  assign item_last        = item_q[BEAT_LAST];
+  assign item_fp          = item_q[BEAT_FP];
+  assign judge_from_input = item_from_input;
+  assign judge_stored_op  = item_stored_next[BEAT_OP_LO +: OP_W];
+  assign judge_op         = item_op;
+  assign judge_rank       = item_rank;
 
 
   assign item_disarm   = disarm_valid && disarm_op == item_op;
-  assign item_have_row = row_valid && row_op == item_op;
+  assign item_have_row = row_valid && (item_input_q ? row_match_input : row_match_item_q);
 
   // The own packet's end moves the expected rank, clears first and takes
   // one rank from the count, which can complete the operation. A break of
@@ -508,12 +574,30 @@ module rce_port_context
 
   assign end_rank = (state_q == CTX_HEAD) ? head_rank : rank_q;
 
-  always_comb begin
-    end_row              = row_stored;
-    end_row[end_rank]    = 1'b0;
-    end_early            = early_mask;
-    end_early[end_rank]  = 1'b0;
+  // The ending rank is taken from registered one-hot halves, which keeps
+  // a decoder out of the path to the next expected rank.
+  rank_halves_t       rank_halves_q;
+  rank_halves_t       end_halves;
+  logic [SOURCES-1:0] end_onehot;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      rank_halves_q <= split_rank('0);
+    end else if (in_head) begin
+      rank_halves_q <= head_rank_halves_q;
+    end
   end
+
+  assign end_halves = (state_q == CTX_HEAD) ? head_rank_halves_q : rank_halves_q;
+
+  always_comb begin
+    for (int i = 0; i < SOURCES; i++) begin
+      end_onehot[i] = end_halves.high[i / HALVES] && end_halves.low[i % HALVES];
+    end
+  end
+
+  assign end_row   = row_stored & ~end_onehot;
+  assign end_early = early_mask & ~end_onehot;
 
   // The next expected rank is taken from the copy without this cycle's
   // breaks. When another packet of the operation breaks in the same cycle,
@@ -748,6 +832,14 @@ module rce_port_context
   assert_judge_item_next : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     !judge_head_q && next_valid |-> item_op == next_op && item_rank == next_rank
                                  && item_line == next_line && item_last == next_last);
+  assert_row_match_head : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    head_valid |-> row_have_head == (row_valid && row_op == head_op));
+  assert_row_match_context : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    row_have_context == (row_valid && row_op == op_q));
+  assert_end_onehot : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    (state_q != CTX_HEAD || head_valid) |-> end_onehot == SOURCES'(1) << end_rank);
+  assert_row_match_item : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    (judge_head_q ? head_valid : next_valid) |-> item_have_row == (row_valid && row_op == item_op));
 `endif
 
 endmodule

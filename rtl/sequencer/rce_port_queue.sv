@@ -18,8 +18,10 @@ module rce_port_queue
 
   output logic              next_valid,
   output logic [BEAT_W-1:DATA_W] next_control,
-  output logic [BEAT_W-1:DATA_W] head_control_next,
-  output logic [BEAT_W-1:DATA_W] next_control_next,
+  output logic              head_from_input,
+  output logic              next_from_input,
+  output logic [BEAT_W-1:DATA_W] head_stored_next,
+  output logic [BEAT_W-1:DATA_W] next_stored_next,
 
   output logic              credit
 );
@@ -142,8 +144,12 @@ module rce_port_queue
   assign head_valid = (count_q != '0);
   assign head_beat  = {control_q, head_data};
 
-  assign head_control_next = load_head ? control_d : control_q;
-  assign next_control_next = next_d;
+  // Next head and next entry behind it, as a choice between the arriving
+  // beat and stored fields, so that decoders can start from the port pins.
+  assign head_from_input  = load_head && !head_from_next;
+  assign next_from_input  = !next_stored;
+  assign head_stored_next = head_from_next ? next_control : control_q;
+  assign next_stored_next = pop ? after_control : next_control;
 
 `ifndef SYNTHESIS
   // The station holds QUEUE_DEPTH credits, so a full queue never sees a beat

@@ -136,6 +136,7 @@ module rce_replay_context
   logic               row_pending;
   logic               row_valid;
   logic [OP_W-1:0]    row_op;
+  logic [OP_W-1:0]    row_op_next;
   logic [SOURCES-1:0] row_early;
   logic [SOURCES-1:0] early_mask;
   logic [SOURCES-1:0] row_stored;
@@ -157,13 +158,24 @@ module rce_replay_context
     .pending         (row_pending),
     .row_valid       (row_valid),
     .row_op          (row_op),
+    .row_op_next     (row_op_next),
     .row_stored      (row_stored),
     .early_mask      (early_mask)
   );
 
   assign row_early = row_stored & ~early_mask;
 
-  assign row_have       = row_valid && row_op == op_q;
+  // Row copy match, compared a cycle early from the next values
+  logic [OP_W-1:0] op_next;
+  logic            row_match_q;
+
+  assign op_next = !rst_n ? '0 : (state_q == REPLAY_IDLE && start) ? candidate_op : op_q;
+
+  always_ff @(posedge clk) begin
+    row_match_q <= row_op_next == op_next;
+  end
+
+  assign row_have       = row_valid && row_match_q;
   assign row_request    = state_q == REPLAY_RUN && !row_have && !row_pending && !row_return;
   assign row_request_op = op_q;
 
@@ -275,6 +287,8 @@ module rce_replay_context
   assert_header_matches : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     state_q == REPLAY_HEADER |-> header_data[OP_W-1:0] == op_q
                               && header_data[RANK_W+OP_W-1:OP_W] == rank_q);
+  assert_row_match : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    row_have == (row_valid && row_op == op_q));
 `endif
 
 endmodule

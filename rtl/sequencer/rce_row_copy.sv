@@ -25,6 +25,7 @@ module rce_row_copy
   output logic                          pending,
   output logic                          row_valid,
   output logic [OP_W-1:0]               row_op,
+  output logic [OP_W-1:0]               row_op_next,
   output logic [SOURCES-1:0]            row_stored,
   output logic [SOURCES-1:0]            early_mask
 );
@@ -52,9 +53,10 @@ module rce_row_copy
 
   // All clears reach the copy from a register, one cycle late, because the
   // clear bus settles too late for the 64 bits of every copy. The stored
-  // row applies the clears of the last cycle on the way out.
+  // row applies the clears of the last cycle on the way out. Their
+  // operations are compared with the next row operation before the edge.
   logic [CLEARS-1:0]             late_valid_q;
-  logic [CLEARS-1:0][OP_W-1:0]   late_op_q;
+  logic [CLEARS-1:0]             late_match_q;
   logic [CLEARS-1:0][RANK_W-1:0] late_rank_q;
   logic [SOURCES-1:0]            late_mask;
 
@@ -67,14 +69,16 @@ module rce_row_copy
   end
 
   always_ff @(posedge clk) begin
-    late_op_q   <= bus_clear_op;
+    for (int k = 0; k < CLEARS; k++) begin
+      late_match_q[k] <= bus_clear_op[k] == row_op_next;
+    end
     late_rank_q <= bus_clear_rank;
   end
 
   always_comb begin
     late_mask = '0;
     for (int k = 0; k < CLEARS; k++) begin
-      if (late_valid_q[k] && late_op_q[k] == row_op_q) begin
+      if (late_valid_q[k] && late_match_q[k]) begin
         late_mask[late_rank_q[k]] = 1'b1;
       end
     end
@@ -126,6 +130,8 @@ module rce_row_copy
   assign pending   = pending_q;
   assign row_valid = row_valid_q;
   assign row_op    = row_op_q;
+
+  assign row_op_next = !rst_n ? '0 : row_return ? pending_op_q : row_op_q;
 
 `ifndef SYNTHESIS
   assert_one_read : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)

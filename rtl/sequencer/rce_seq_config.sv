@@ -113,11 +113,25 @@ module rce_seq_config
     .index (lowest)
   );
 
+  // Population as a tree: bytes first, then pairs of sums
+  logic [7:0][3:0] byte_count;
+  logic [3:0][4:0] pair_count;
+  logic [1:0][5:0] quad_count;
+
   always_comb begin
-    population = '0;
-    for (int i = 0; i < SOURCES; i++) begin
-      population = population + {{RANK_W{1'b0}}, mask_q[i]};
+    for (int b = 0; b < 8; b++) begin
+      byte_count[b] = '0;
+      for (int i = 0; i < 8; i++) begin
+        byte_count[b] = byte_count[b] + {3'd0, mask_q[8*b+i]};
+      end
     end
+    for (int k = 0; k < 4; k++) begin
+      pair_count[k] = {1'b0, byte_count[2*k]} + {1'b0, byte_count[2*k+1]};
+    end
+    for (int k = 0; k < 2; k++) begin
+      quad_count[k] = {1'b0, pair_count[2*k]} + {1'b0, pair_count[2*k+1]};
+    end
+    population = {1'b0, quad_count[0]} + {1'b0, quad_count[1]};
   end
 
   // The request's operation, decoded for the 64 rows of the operation
