@@ -26,6 +26,12 @@ rce_slice_BOXES     :=
 rce_sequencer_BOXES :=
 rce_top_BOXES       := rce_slice rce_sequencer td_sensor
 
+# Netlist that the equivalence check proves: the routed one where the level
+# routes, else the placed one.
+rce_slice_EQ_NETLIST     := final
+rce_sequencer_EQ_NETLIST := placed
+rce_top_EQ_NETLIST       := placed
+
 # Database that a partition's views come from. The sequencer does not route
 # yet (global route overflows), so the top is built on its clock-tree
 # database, with estimated wires, until it does.
@@ -155,7 +161,7 @@ $$($(1)_DIR)/$(1).floorplan.odb: $$($(1)_DIR)/floorplan.stamp
 
 # Placement, scan chains and placement reports
 $$($(1)_DIR)/place.stamp: $$($(1)_DIR)/$(1).floorplan.odb flow-force
-	$$(call content_stamp,$$@,$$< $$(FLOW_PLACE) flow/$(1)/setup.tcl \
+	$$(call content_stamp,$$@,$$< $$(FLOW_PLACE) flow/$(1)/setup.tcl $$(wildcard flow/$(1)/place.tcl) \
 	  constraints/$(1).func.sdc $$($(1)_SDC) $(if $(filter rce_top,$(1)),$$(TOP_BLOCK_VIEWS)),$$(layout_version))
 
 $$($(1)_DIR)/$(1).placed.odb: $$($(1)_DIR)/place.stamp
@@ -248,19 +254,19 @@ $$($(1)_DIR)/$(1).placed.v: $$($(1)_DIR)/$(1).placed.odb flow/lib/stage_netlist.
 
 # Equivalence of the placed netlist with the RTL. The hints come from the
 # synthesis run that made the netlist, so its netlist is in the stamp too.
-$$($(1)_DIR)/eq/proof.stamp: $$($(1)_DIR)/$(1).placed.v flow-force
+$$($(1)_DIR)/eq/proof.stamp: $$($(1)_DIR)/$(1).$$($(1)_EQ_NETLIST).v flow-force
 	$$(call content_stamp,$$@,$$< $$($(1)_DIR)/$(1).synth.v $$($(1)_RTL) tools/equivalence.sh \
 	  flow/lib/platform.tcl,$$(EQ_CONSTANTS) $$(EQ_REMOVED_PORTS) $$($(1)_CLOCKS) $$(EQ_BUDGET))
 
 $$($(1)_DIR)/eq/proof/passed: $$($(1)_DIR)/eq/proof.stamp
 	@rm -f $$@
-	$$(call run_stage,$$($(1)_DIR)/logs/equivalence.log,$$(call prove_level,$(1),$$($(1)_RTL),$$(EQ_MACROS) $$($(1)_BOXES),$$($(1)_CLOCKS),$$($(1)_DIR)/$(1).placed.v,$$($(1)_DIR)/eq/stages,$$($(1)_DIR)/eq/proof))
+	$$(call run_stage,$$($(1)_DIR)/logs/equivalence.log,$$(call prove_level,$(1),$$($(1)_RTL),$$(EQ_MACROS) $$($(1)_BOXES),$$($(1)_CLOCKS),$$($(1)_DIR)/$(1).$$($(1)_EQ_NETLIST).v,$$($(1)_DIR)/eq/stages,$$($(1)_DIR)/eq/proof))
 	@cat $$($(1)_DIR)/eq/proof/result.txt
 	@touch $$@
 
 # The same proof on a copy with one output inverted, which must fail
-equivalence-fault-$(1): $$($(1)_DIR)/$(1).placed.v
-	$$(call run_stage,$$($(1)_DIR)/logs/equivalence_fault.log,$$(call prove_level,$(1),$$($(1)_RTL),$$(EQ_MACROS) $$($(1)_BOXES),$$($(1)_CLOCKS),$$($(1)_DIR)/$(1).placed.v,$$($(1)_DIR)/eq/stages,$$($(1)_DIR)/eq/fault,$$($(1)_FAULT)))
+equivalence-fault-$(1): $$($(1)_DIR)/$(1).$$($(1)_EQ_NETLIST).v
+	$$(call run_stage,$$($(1)_DIR)/logs/equivalence_fault.log,$$(call prove_level,$(1),$$($(1)_RTL),$$(EQ_MACROS) $$($(1)_BOXES),$$($(1)_CLOCKS),$$($(1)_DIR)/$(1).$$($(1)_EQ_NETLIST).v,$$($(1)_DIR)/eq/stages,$$($(1)_DIR)/eq/fault,$$($(1)_FAULT)))
 	@cat $$($(1)_DIR)/eq/fault/result.txt
 
 # Floorplan and scan check of the placed level

@@ -66,3 +66,30 @@ foreach inst [$block getInsts] {
     $cell setPlacementStatus PLACED
   }
 }
+
+# Ports that lead straight to a partition pin keep one wire and no buffer:
+# the partition buffers its own inputs, and the top's port buffers, spread
+# along the south channel, turned the handler bundles sideways there.
+set direct 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+    continue
+  }
+  set iterms [$net getITerms]
+  if {[llength $iterms] == 0} {
+    continue
+  }
+  set to_blocks 1
+  foreach iterm $iterms {
+    if {![[[$iterm getInst] getMaster] isBlock]} {
+      set to_blocks 0
+      break
+    }
+  }
+  if {$to_blocks} {
+    $net setDoNotTouch 1
+    incr direct
+  }
+}
+puts "place: $direct ports wired straight to partition pins"
