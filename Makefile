@@ -16,7 +16,7 @@ SIGNOFF     ?= signoff
 SIGNOFF_OUT ?= build/signoff-ci
 SIGNOFF_J   ?= 8
 
-.PHONY: all ci bench unit model-test signoff-quick $(addprefix signoff-quick-,$(LEVELS)) signoff-early flow-slack help
+.PHONY: all ci flow-results flat-timing flow-finish bench unit model-test signoff-quick $(addprefix signoff-quick-,$(LEVELS)) signoff-early flow-slack help
 
 all: place
 
@@ -57,6 +57,31 @@ signoff-early: place
 	done
 
 # ----------------------------------------------------------------------------
+# Own checks of the finished design
+# ----------------------------------------------------------------------------
+# Finished levels against slack, router violations, utilization and SLVT.
+flow-results:
+	scripts/check_flow_results.sh signoff/pending $(LEVELS)
+
+# Flat timing of the top with every partition's netlist and parasitics, at
+# SS and FF in mode func
+flat-timing:
+	@mkdir -p build/flat
+	@for corner in slow fast; do \
+	  FLAT_CORNER=$$corner FLAT_BUILD=build FLAT_REPORT=build/flat/$$corner.rpt \
+	    $(call layout,scripts/flat_timing.tcl) > build/flat/$$corner.log 2>&1; \
+	  status=$$?; grep -E "^(FAIL|flat timing)" build/flat/$$corner.log; \
+	  [ $$status -eq 0 ] || { echo "flat timing $$corner failed, see build/flat/$$corner.log"; exit 1; }; \
+	done
+
+# Every level to GDS as far as it goes: a level whose routing is listed as
+# open in the pending list lets the others go on.
+flow-finish:
+	$(MAKE) gds-rce_slice
+	scripts/run_or_listed.sh signoff/pending rce_sequencer_route $(MAKE) gds-rce_sequencer
+	scripts/run_or_listed.sh signoff/pending rce_top_route $(MAKE) gds-rce_top
+
+# ----------------------------------------------------------------------------
 # Continuous integration
 # ----------------------------------------------------------------------------
 # Placed slack of every level, held to the pending list.
@@ -68,8 +93,9 @@ flow-slack: place
 ci: model-test
 	@mkdir -p $(SIGNOFF_OUT)
 	$(MAKE) -j 3 signoff-quick SIGNOFF_J=4
-	$(MAKE) place check-floorplan flow-slack signoff-early equivalence latency reset-check \
-	  scan-shift x-reset
+	$(MAKE) place check-floorplan flow-slack signoff-early
+	$(MAKE) flow-finish
+	$(MAKE) flow-results equivalence latency reset-check scan-shift x-reset
 
 help:
 	@echo "targets: ci bench unit model model-test synth floorplan place abstract pictures"

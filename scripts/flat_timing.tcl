@@ -1,0 +1,66 @@
+# ============================================================================
+# flat_timing.tcl      Flat timing of the top with its partitions' netlists
+# ============================================================================
+
+# Every level's final netlist is read with its own parasitics, the
+# partitions' by read_spef -path for each instance, so that the paths
+# across partition edges are timed from register to register. A missing
+# netlist or parasitics file fails the check.
+set corner  $::env(FLAT_CORNER)
+set build   $::env(FLAT_BUILD)
+set report  $::env(FLAT_REPORT)
+set level   rce_top
+source flow/lib/platform.tcl
+
+set instances {
+  u_slice0 rce_slice
+  u_slice1 rce_slice
+  u_seq    rce_sequencer
+  u_slice2 rce_slice
+  u_slice3 rce_slice
+}
+
+proc need {path} {
+  if {![file readable $path]} {
+    puts "FAIL flat timing: missing $path"
+    exit 1
+  }
+  return $path
+}
+
+# Cells, macros and the sensor of the chosen corner only
+foreach lib [corner_libraries $corner] {
+  read_liberty $lib
+}
+read_liberty [dict get {slow views/td_sensor_ss.lib fast views/td_sensor_ff.lib} $corner]
+
+foreach name {rce_slice rce_sequencer rce_top} {
+  read_verilog [need $build/$name/$name.final.v]
+}
+link_design rce_top
+
+# Parasitics of the top, then of each partition instance
+set ::clock_tree_built 1
+read_spef [need $build/rce_top/rce_top.$corner.spef]
+foreach {instance master} $instances {
+  read_spef -path $instance [need $build/$master/$master.$corner.spef]
+}
+read_sdc constraints/rce_top.func.sdc
+
+# Paths across partition edges, and the worst of each kind
+set out [open $report w]
+puts $out "corner $corner"
+close $out
+report_checks -path_delay max -group_path_count 10 -digits 1 >> $report
+report_checks -path_delay min -group_path_count 10 -digits 1 >> $report
+set setup [sta::worst_slack_cmd max]
+set hold  [sta::worst_slack_cmd min]
+set out [open $report a]
+puts $out [format "worst_setup_ps %.1f" [expr {$setup * 1.0}]]
+puts $out [format "worst_hold_ps %.1f" [expr {$hold * 1.0}]]
+close $out
+puts [format "flat timing %s: setup %.1f ps, hold %.1f ps" $corner $setup $hold]
+if {$setup < 0 || $hold < 0} {
+  puts "FAIL flat timing $corner"
+  exit 1
+}
