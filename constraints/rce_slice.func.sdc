@@ -30,12 +30,17 @@ set_output_delay {*}$outside -min 0   $handler_out
 # ----------------------------------------------------------------------------
 # Inner and outer edges
 # ----------------------------------------------------------------------------
-set edge_in  [get_ports {inner_cmd* inner_credit* outer_beat* outer_drain*}]
-set edge_out [get_ports {inner_beat* inner_pass* inner_drain* outer_cmd* outer_credit}]
+# Bundles toward the sequencer leave from registers and take 600 ps
+# outside, of which the sequencer's side is 350 ps.
+set edge_in     [get_ports {inner_cmd* inner_credit* outer_beat* outer_drain*}]
+set edge_out    [get_ports {outer_cmd* outer_credit}]
+set toward_seq  [get_ports {inner_beat* inner_pass* inner_drain*}]
 set_input_delay  {*}$outside -max 500 $edge_in
 set_input_delay  {*}$outside -min 0   $edge_in
 set_output_delay {*}$outside -max 500 $edge_out
 set_output_delay {*}$outside -min 0   $edge_out
+set_output_delay {*}$outside -max 600 $toward_seq
+set_output_delay {*}$outside -min 0   $toward_seq
 
 # ----------------------------------------------------------------------------
 # Reset and port enable

@@ -115,8 +115,10 @@ it. Section 2 states which of these were run and what they gave.
      - Partition port budgets of 0.45 ns leave 15 ps for the top's wire
        between the sequencer and slice 2.
      - moderate
-     - 0.50 ns on each side between partitions, and partition clock taps
-       balanced within 20 ps.
+     - Outside delays that add to at least 0.95 ns on every boundary
+       (0.50 and 0.50, or 0.60 at the slice and 0.35 at the sequencer
+       toward the sequencer), and partition clock taps balanced within
+       20 ps.
      - Flat timing across the hierarchy at SS and FF.
    * - R2-1
      - A failed operation completes with lines of its broken final packet

@@ -234,25 +234,34 @@ A beat holds the payload, operation, rank, line, last, FP32 flag and a
 malformed flag. A command holds the payload, word address, FP32 flag, kind,
 capture flag and entry, and a pull with its entry and result-queue slot.
 
-Each side of a boundary between partitions gets 0.50 ns of the 0.80 ns
-period as its input or output delay. The budgets are given in the
-following table.
+A boundary between two slices, and the sequencer's outputs toward the
+slices, give each side 0.50 ns of the 0.80 ns period as its input or
+output delay. Toward the sequencer the split is 0.60 ns outside the slice
+and 0.35 ns outside the sequencer. A slice drives those bundles straight
+from registers, while the sequencer's queues gate their entry clocks with
+the arriving beat's valid, and a clock gate takes its clock about 100 ps
+ahead of the registers it feeds. The budgets are given in the following
+table.
 
-===================================  =========  ===========================
-Item                                 Time (ns)  Note
-===================================  =========  ===========================
-Period                               0.800
-Setup uncertainty                    0.025
-Inside the launching partition       0.275      0.800 - 0.500 - 0.025
-Inside the capturing partition       0.275      the same, from the other side
-Top wire, repeater, OCV, tap skew    0.225      0.800 - 2 x 0.275 - 0.025
-Partition clock taps                 0.020      balanced by the top's tree
-===================================  =========  ===========================
+===================================  ===========  ===========  ===========================
+Item                                 Even (ns)    To the       Note
+                                                  sequencer
+===================================  ===========  ===========  ===========================
+Period                               0.800        0.800
+Setup uncertainty                    0.025        0.025
+Outside delay, launching side        0.500        0.600        output delay of the driver
+Outside delay, capturing side        0.500        0.350        input delay of the receiver
+Inside the launching partition       0.275        0.175        0.800 - output delay - 0.025
+Inside the capturing partition       0.275        0.425        0.800 - input delay - 0.025
+Top wire, repeater, OCV, tap skew    0.225        0.175        the rest of the period
+Partition clock taps                 0.020        0.020        balanced by the top's tree
+===================================  ===========  ===========  ===========================
 
 A partition port is registered inside its partition, so 0.275 ns holds a
-flip-flop's clock-to-output or setup and a buffer. The handler ports get
-0.32 ns at the slice (the top's 0.28 ns and 0.04 ns of top buffer and
-wire), and the result port 0.40 ns at the sequencer.
+flip-flop's clock-to-output or setup and a buffer, and 0.175 ns holds a
+clock-to-output and a buffer. The handler ports get 0.32 ns at the slice
+(the top's 0.28 ns and 0.04 ns of top buffer and wire), and the result
+port 0.40 ns at the sequencer.
 
 5 Clocks, modes and resets
 ==========================

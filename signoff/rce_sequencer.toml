@@ -31,9 +31,15 @@ modes     = ["func"]
 input_ns  = [0.0, 0.40]
 output_ns = [0.0, 0.40]
 
-# Partition edges: 0.50 ns on each side of a boundary.
+# Bundles from the slices: 0.60 ns at the slice, 0.35 ns here.
 [[timing.port]]
-name      = ["west_*", "east_*", "cfg_*", "port_open", "rst_n"]
+name      = ["west_beat*", "west_pass*", "west_drain*", "east_beat*", "east_pass*", "east_drain*"]
+modes     = ["func"]
+input_ns  = [0.0, 0.35]
+
+# Other partition edges: 0.50 ns on each side of a boundary.
+[[timing.port]]
+name      = ["west_cmd*", "west_credit*", "east_cmd*", "east_credit*", "cfg_*", "port_open", "rst_n"]
 modes     = ["func"]
 input_ns  = [0.0, 0.50]
 output_ns = [0.0, 0.50]

@@ -31,9 +31,15 @@ modes     = ["func"]
 input_ns  = [0.0, 0.32]
 output_ns = [0.0, 0.32]
 
-# Partition edges: 0.50 ns on each side of a boundary.
+# Bundles toward the sequencer: 0.60 ns at the slice, 0.35 ns there.
 [[timing.port]]
-name      = ["inner_*", "outer_*", "port_open", "rst_n"]
+name      = ["inner_beat*", "inner_pass*", "inner_drain*"]
+modes     = ["func"]
+output_ns = [0.0, 0.60]
+
+# Other partition edges: 0.50 ns on each side of a boundary.
+[[timing.port]]
+name      = ["inner_cmd*", "inner_credit*", "outer_*", "port_open", "rst_n"]
 modes     = ["func"]
 input_ns  = [0.0, 0.50]
 output_ns = [0.0, 0.50]

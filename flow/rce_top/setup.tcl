@@ -23,7 +23,10 @@ set top_blocks [list \
 # on the sites and vertical tracks. The south channel is 32 rows, so that
 # the partitions' M2, M4 and M6 tracks fall on the top's.
 set control_end_width  12.096
-set abutment_gap       3.456
+# The gaps between partitions are wide enough to hold a whole gcell column,
+# because the partitions' abstracts block every layer up to their edges and
+# a gap of 3.5 um left the router too few tracks for the edge bundles.
+set abutment_gap       6.912
 set sensor_bay_width   36.288
 set east_end_width     3.456
 set south_channel      8.64
