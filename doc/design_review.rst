@@ -199,10 +199,10 @@ the sign-off command's bench group from commit ``810a2b2``. Model runs are
        backpressure passes.
      - none
    * - DR-7
-     - Slice trial global route: slack +4.8 ps, overflow recorded in run
-       R03.
-     - The sequencer's trial global route overflows (run R06). Detailed
-       routing of both is not done.
+     - The slice routes with no router violation and meets setup and
+       hold at SS and FF (runs R11, R13).
+     - The sequencer's global route overflows at its RAM row (run R12),
+       so it is not routed.
    * - DR-8
      - First synthesis counts in run R01. The outline follows the
        synthesized area.
@@ -215,8 +215,9 @@ the sign-off command's bench group from commit ``810a2b2``. Model runs are
        and 4 cycles.
      - none
    * - DR-11
-     - Not run.
-     - Flat timing needs the routed partitions.
+     - The budgets were rederived for the sequencer's inputs (run R13).
+       The flat timing script (``make flat-timing``) is written.
+     - Flat timing needs every level routed, and the sequencer is not.
    * - R2-1
      - Bench run errors passes (broken final packet, issued and parked).
      - none

@@ -3,10 +3,10 @@
 .. ===========================================================================
 
 =========================================
-R05 Sequencer Inputs and Verdicts in Time
-=========================================
+Sequencer Inputs and Verdicts in Time (R09, R10)
+================================================
 
-After R03 the sequencer placed at -103.4 ps. The worst paths began at the
+The sequencer of commit ``0eba48a`` placed at -103.4 ps. The worst paths began at the
 partition's inputs. ``east_pass_valid`` was buffered to eight queue clock
 gates and then ran through the queue's count adder (150 ps) to
 ``next_valid``, and ``res_ready`` ran through the drain's done signal into
@@ -19,7 +19,7 @@ following table.
 =====  ==========================================================  ========  ========  =======  ===========
 Run    Change                                                      WNS (ps)  TNS (ns)  Placed   Synthesized
 =====  ==========================================================  ========  ========  =======  ===========
-R03    Judged-ahead heads, registered lookups                      -103.4    -77.3     136,505  110,074
+start  Judged-ahead heads, registered lookups                      -103.4    -77.3     136,505  110,074
 R09    Beat valid and ``res_ready`` select precomputed counts,     -90.6     -67.8     135,156  108,182
        drain done registered
 R10a   Decode from the queue's next head at the pins, row matches  -103.1    -20.2     133,795  107,769

@@ -3,8 +3,8 @@
 .. ===========================================================================
 
 =====================================
-R06 Slice Clock Tree, Routing and GDS
-=====================================
+Slice Clock Tree, Routing and GDS (R11)
+======================================
 
 The slice was taken from its placed database through the clock tree,
 global and detailed routing, fill and the GDS merge

@@ -3,8 +3,8 @@
 .. ===========================================================================
 
 =======================================
-R07 Sequencer Global Route, Two Outlines
-=======================================
+Sequencer Global Route, Two Outlines (R12)
+==========================================
 
 The sequencer of R09 was taken through the clock tree and global route.
 Global route stops with overflow (GRT-0116), so detailed routing was not

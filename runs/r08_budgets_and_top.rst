@@ -3,8 +3,8 @@
 .. ===========================================================================
 
 =============================================
-R08 Budgets Toward the Sequencer, Top Routing
-=============================================
+Budgets Toward the Sequencer, Top Routing (R13, R14)
+====================================================
 
 After the sequencer's clock tree (R10's RTL) its worst setup slack was
 -159.8 ps. The endpoints were the port queues' entry clock gates, whose
@@ -54,4 +54,4 @@ total), in the south channel near the slice 0 and slice 1 gap and in the
 north channel beside the sensor bay, where the top's own logic sits in
 6.48 um of height. Detailed routing of the top was not run on this
 floorplan. The sequencer's views come from its clock-tree database with
-estimated wires, because it does not route (R07).
+estimated wires, because it does not route (R12).

@@ -8,10 +8,12 @@ Run Table
 
 Every run that decided something is listed in the following table, with
 its record. Slack is setup slack at SS with 5% OCV and 25 ps uncertainty,
-ideal clocks, from the layout tool's estimate at the stage reached. Hold is
-not judged before the clock tree. Overflow is from the trial global route,
-counted in tracks over the capacity with 30% of each layer held back. No
-run has reached detailed routing, so there is no DRC count yet.
+ideal clocks before the clock tree and propagated after it, from the
+layout tool's estimate at the stage reached (extracted parasitics once
+routed). Hold is the worst at SS or FF and is not judged before the clock
+tree. Overflow is from global route, in tracks over the capacity with 30%
+of each layer held back, or as the share of the die over 100%. DRC is the
+router's violation count.
 
 ===  ==============  ==============  =========  =========  =========  =========  =========  ========  ======================
 Run  Level           Stage           WNS (ps)   TNS (ns)   Hold       Overflow   DRC        Area um2  Record
@@ -24,4 +26,11 @@ R05  rce_sequencer   synthesis       -88 (est)             n/a        n/a       
 R06  rce_sequencer   placement       -182.9     see rec.   n/a                   n/a        28,086    r03_sequencer
 R07  rce_top         placement       -942.4     -8.0       n/a                   n/a                  r04_top_placement
 R08  rce_top         placement       -131.4     see rec.   n/a                   n/a                  r04_top_placement
+R09  rce_sequencer   placement       -90.6      -67.8      n/a                   n/a        22,297    r05_sequencer_timing
+R10  rce_sequencer   placement       -24.2      -1.3       n/a                   n/a                  r05_sequencer_timing
+R11  rce_slice       routed, GDS     +8.8       0          +9.0                  0          7,488     r06_slice_to_gds
+R12  rce_sequencer   global route    -682       see rec.   -20.5      67.7% >100 n/a                  r07_sequencer_congestion
+R13  rce_sequencer   clock tree      -45.7      see rec.   -5.9                  n/a                  r08_budgets_and_top
+R13  rce_slice       routed, GDS     +2.4       0          +1.0                  0          7,400     r08_budgets_and_top
+R14  rce_top         clock tree      +16.9      see rec.   -19.0      0.8% >100  n/a                  r08_budgets_and_top
 ===  ==============  ==============  =========  =========  =========  =========  =========  ========  ======================
