@@ -966,6 +966,7 @@ module rce_tb;
     logic [31:0] capability;
     int          lanes;
     real         rate;
+    real         peak;
     longint      start;
 
     selfcheck_fp32();
@@ -994,6 +995,13 @@ module rce_tb;
     end
     rate = real'(window_beats) / real'(last_accept - first_accept + 1);
     $display("FIGURE beats_per_cycle %0.4f", rate);
+
+    // Four beats per cycle with 16 lanes, two with 8. The 1% allows for the
+    // ports taking their first and last beats on different edges.
+    peak = (lanes == 16) ? 4.0 : 2.0;
+    if (rate < 0.99 * peak) begin
+      fail($sformatf("workload took %0.4f beats per cycle, expected %0.1f", rate, peak));
+    end
     $display("FIGURE lanes %0d", lanes);
     $display("FIGURE cycles %0d", cycle - start);
     expect_quiet_end("workload");
@@ -1079,9 +1087,88 @@ module rce_tb;
       wait_traffic(2000, "parked packet per port");
     end
 
+    // Two final packets after the same drain job
+    for (int p = 0; p < 4; p++) begin
+      shared_job_case(p, 24 + 4 * p);
+    end
+
+    // Replays among ports at full rate
+    replay_under_load(40, 0, 44);
+    replay_under_load(41, 2, 48);
+
+    // One-line packets of one op back to back after replays
+    replay_same_word(54, 56);
+
     // Random in-order traffic over many ops
     random_rounds(4, 12, 100, 20);
     expect_quiet_end("order");
+  endtask
+
+  // With the result port closed, a final packet holds the drain job of its
+  // port. Rank 1 of op first_op, parked from that port, becomes a final
+  // packet to be replayed, and the final packet of another op waits at the
+  // same port. Both want the port's job once the result port opens.
+  task automatic shared_job_case(int port, int first_op);
+    string what;
+
+    what = $sformatf("final packets sharing the job of port %0d", port);
+    res_hold_low = 1'b1;
+    arm_op(first_op, 64'h3, 2, DT_FP32);
+    arm_op(first_op + 1, 64'h1, 8, DT_INT32);
+    arm_op(first_op + 2, 64'h1, 2, DT_FP32);
+    arm_op(first_op + 3, 64'h1, 2, DT_INT32);
+    fill_contributions(64'h3, 2, DT_FP32, 0);
+    expect_sum(first_op, 64'h3, 2, DT_FP32, 1'b0);
+    queue_packet(port, first_op, 1, 2, DT_FP32, 0, 0, 0);
+    queue_packet((port + 1) % 4, first_op, 0, 2, DT_FP32, 0, 120, 0);
+    plan_operation(first_op + 1, 64'h1, 8, DT_INT32, 0, 0, port, 0);
+    plan_operation(first_op + 2, 64'h1, 2, DT_FP32, 1, 0, port, 0);
+    plan_operation(first_op + 3, 64'h1, 2, DT_INT32, 0, 0, port, 0);
+    wait_cycles(300);
+    res_hold_low = 1'b0;
+    wait_traffic(2000, what);
+  endtask
+
+  // Rank 1 of op parks from one port while the next port sums rank 0, so it
+  // replays while the four ports carry ops load_op to load_op + 3 at one
+  // beat per cycle, each port on its own slice. The replay must take its
+  // turns at the slices among them.
+  task automatic replay_under_load(int op, int port, int load_op);
+    arm_op(op, 64'h3, 8, DT_FP32);
+    for (int p = 0; p < 4; p++) begin
+      arm_op(load_op + p, 64'hFFFF, 8, DT_FP32);
+    end
+    fill_contributions(64'h3, 8, DT_FP32, 0);
+    expect_sum(op, 64'h3, 8, DT_FP32, 1'b0);
+    queue_packet(port, op, 1, 8, DT_FP32, 0, 0, 0);
+    queue_packet(port + 1, op, 0, 8, DT_FP32, 0, 0, 0);
+    for (int p = 0; p < 4; p++) begin
+      plan_operation(load_op + p, 64'hFFFF, 8, DT_FP32, 0, 0, p, 0);
+    end
+    wait_traffic(3000, $sformatf("replay of op %0d among ports at full rate", op));
+  endtask
+
+  // Packets of one line all write the same word, so each must wait its
+  // turn behind the one before. Op fill_op parks ranks 1 to 31, and rank 1
+  // of op fills the last entry, so that rank 2 waits at port 2. Rank 0 of
+  // op then starts a replay with rank 2 right behind it from the port, and
+  // rank 0 of fill_op starts 31 replays in a row.
+  task automatic replay_same_word(int op, int fill_op);
+    arm_op(op, 64'h7, 1, DT_FP32);
+    arm_op(fill_op, 64'hFFFFFFFF, 1, DT_INT32);
+    fill_contributions(64'h7, 1, DT_FP32, 3);
+    expect_sum(op, 64'h7, 1, DT_FP32, 1'b0);
+    queue_packet(0, op, 1, 1, DT_FP32, 0, 60, 0);
+    queue_packet(2, op, 2, 1, DT_FP32, 0, 80, 0);
+    queue_packet(3, op, 0, 1, DT_FP32, 0, 150, 0);
+    fill_contributions(64'hFFFFFFFF, 1, DT_INT32, 0);
+    expect_sum(fill_op, 64'hFFFFFFFF, 1, DT_INT32, 1'b0);
+    for (int r = 1; r < 32; r++) begin
+      queue_packet(1, fill_op, r, 1, DT_INT32, 0, 0, 0);
+    end
+    wait_op_free(op, 1000);
+    queue_packet(0, fill_op, 0, 1, DT_INT32, 0, 0, 0);
+    wait_traffic(1000, "one-line packets after replays");
   endtask
 
   // Random traffic: rounds of ops armed in order, each op on random ports.
@@ -1218,6 +1305,7 @@ module rce_tb;
 
   task automatic test_errors();
     int rank;
+    int op;
 
     clear_errors();
 
@@ -1392,6 +1480,178 @@ module rce_tb;
     expect_op_status(30, 32'h7, 32'h0, "op 30 after a clean result");
     reg_expect(REG_FAILED_LO, 32'h40000000, 32'h0, "FAILED_LO bit 30 after re-arm");
     reg_expect(REG_PARK_USED, 32'h3F, 32'h0, "PARK_USED after the error cases");
+    clear_errors();
+
+    // Ranks taken from the set two, three and four at a time
+    for (int i = 0; i < 3; i++) begin
+      op = (i == 0) ? 0 : (i == 1) ? 38 : 63;
+      clear_burst(op, 4'b1111, 1);
+      clear_burst(op, 4'b0111, 1);
+      clear_burst(op, 4'b1111, 0);
+      clear_burst(op, 4'b0110, 0);
+    end
+    restart_cases();
+    long_drop_cases();
+    rank_range_cases();
+    park_entry_cases();
+  endtask
+
+  // ==========================================================================
+  // Breaks together, restarts and park entries
+  // ==========================================================================
+  // Single beats of this op end packets as foreign beats, and are dropped
+  localparam int UNARMED_OP = 62;
+
+  // Ranks 1 upwards park, one on each chosen port, and then break in the same
+  // cycle, so several ranks leave the set at once. Ports 0 and 3 are one
+  // station further out, and with lead 1 their breaking beats go a cycle
+  // early to meet the others.
+  task automatic clear_burst(int op, logic [3:0] ports, int lead);
+    logic [63:0] mask;
+    int          count;
+    int          rank;
+    string       what;
+
+    count = 0;
+    for (int p = 0; p < 4; p++) begin
+      count += int'(ports[p]);
+    end
+    what = $sformatf("%0d parked ranks of op %0d broken together, ports %b lead %0d", count, op, ports, lead);
+    mask = (64'd1 << (count + 2)) - 1;
+    arm_op(op, mask, 2, DT_INT32);
+    fill_contributions(mask, 2, DT_INT32, 0);
+    expect_sum(op, mask, 2, DT_INT32, 1'b1);
+
+    rank = 1;
+    for (int p = 0; p < 4; p++) begin
+      if (ports[p]) begin
+        queue_beat(p, make_desc(op, rank, 0, 0, DT_INT32), contrib[rank][0], 0, 0);
+        queue_beat(p, make_desc(UNARMED_OP, rank, 0, 1, DT_INT32), random_line(),
+                   (p == 0 || p == 3) ? 30 - lead : 30, 0);
+        rank++;
+      end
+    end
+    settle(500, what);
+    expect_errors(2 * count, 32'h06, 32'h0, 32'h0, what);
+    expect_op_status(op, '1, status_word(STATE_ARMED, 1, 0, 2), what);
+
+    // Rank 0 and the last rank complete the op, failed
+    queue_packet(1, op, 0, 2, DT_INT32, 0, 0, 0);
+    queue_packet(2, op, count + 1, 2, DT_INT32, 0, 0, 0);
+    wait_traffic(1000, what);
+    clear_errors();
+  endtask
+
+  // On each port a head with last set breaks at once, summed (rank 0) or
+  // parked (rank 2), and the same rank follows right behind it. That rank
+  // has ended, so the copy is a RANK error, never a duplicate.
+  task automatic restart_cases();
+    for (int p = 0; p < 4; p++) begin
+      arm_op(48 + p, 64'hF, 4, DT_INT32);
+    end
+    for (int p = 0; p < 4; p++) begin
+      fill_contributions(64'hF, 4, DT_INT32, 0);
+      expect_sum(48 + p, 64'hF, 4, DT_INT32, 1'b1);
+      queue_beat(p, make_desc(48 + p, 0, 0, 1, DT_INT32), contrib[0][0], 0, 0);
+      queue_packet(p, 48 + p, 0, 4, DT_INT32, 0, 0, 0);
+      queue_beat(p, make_desc(48 + p, 2, 0, 1, DT_INT32), contrib[2][0], 0, 0);
+      queue_packet(p, 48 + p, 2, 4, DT_INT32, 0, 0, 0);
+      queue_packet(p, 48 + p, 1, 4, DT_INT32, 0, 0, 0);
+      queue_packet(p, 48 + p, 3, 4, DT_INT32, 0, 0, 0);
+    end
+    wait_traffic(2000, "rank sent again after a break on its head");
+    expect_errors(16, 32'h12, 32'h0, 32'h0, "rank sent again after a break on its head");
+    clear_errors();
+  endtask
+
+  // Eight lines dropped without last, then line 0 of a good packet of the
+  // same rank, right behind and after a gap that lets the queue run empty.
+  // Line 0 does not follow line 7, so the drop ends before it.
+  task automatic long_drop_cases();
+    int rank;
+
+    arm_op(45, 64'hFF, 8, DT_FP32);
+    fill_contributions(64'hFF, 8, DT_FP32, 0);
+    expect_sum(45, 64'hFF, 8, DT_FP32, 1'b0);
+    for (int p = 0; p < 4; p++) begin
+      for (int i = 0; i < 2; i++) begin
+        rank = p + 4 * i;
+        for (int l = 0; l < 8; l++) begin
+          queue_beat(p, make_desc(45, rank, l, 0, DT_INT32), random_line(), 0, 0);
+        end
+        queue_packet(p, 45, rank, 8, DT_FP32, 0, 8 * i, 0);
+      end
+    end
+    wait_traffic(2000, "good packet after eight dropped lines");
+    expect_errors(8, 32'h08, 32'h0, 32'h0, "good packet after eight dropped lines");
+    clear_errors();
+  endtask
+
+  // Heads of ranks outside the mask, near rank 38 and at both ends, twice
+  // on every port so that the second waits behind the first
+  task automatic rank_range_cases();
+    logic [63:0] mask;
+    int          rank;
+
+    mask = 64'h8000_0040_0000_0001;
+    arm_op(38, mask, 2, DT_FP32);
+    for (int p = 0; p < 4; p++) begin
+      for (int i = 0; i < 2; i++) begin
+        rank = (p + 2 * i) % 4;
+        rank = (rank == 0) ? 37 : (rank == 1) ? 39 : (rank == 2) ? 62 : 1;
+        queue_beat(p, make_desc(38, rank, 0, 0, DT_FP32), random_line(), 0, 0);
+        queue_beat(p, make_desc(38, rank, 1, 1, DT_FP32), random_line(), 0, 0);
+      end
+    end
+    settle(500, "ranks outside the mask");
+    expect_errors(8, 32'h10, 32'h0, 32'h0, "ranks outside the mask");
+    reg_expect(REG_PARK_USED, 32'h3F, 32'h0, "PARK_USED after ranks outside the mask");
+    clear_errors();
+
+    fill_contributions(mask, 2, DT_FP32, 0);
+    expect_sum(38, mask, 2, DT_FP32, 1'b0);
+    queue_packet(1, 38, 63, 2, DT_FP32, 0, 0, 0);
+    queue_packet(2, 38, 38, 2, DT_FP32, 0, 0, 0);
+    queue_packet(3, 38, 0, 2, DT_FP32, 0, 0, 0);
+    wait_traffic(1000, "op 38 after ranks outside the mask");
+    expect_errors(0, 32'h0, 32'h0, 32'h0, "op 38 after ranks outside the mask");
+  endtask
+
+  // A packet breaks while parking in each of the 32 entries in turn, with
+  // good packets parked in the entries below it. Then rank 2 of op 46 parks
+  // in the last entry, and rank 1 breaks on its second beat just after it
+  // starts, so that the expected rank moves to rank 2 without rank 1's end.
+  task automatic park_entry_cases();
+    arm_op(44, '1, 2, DT_INT32);
+    fill_contributions('1, 2, DT_INT32, 0);
+    expect_sum(44, '1, 2, DT_INT32, 1'b1);
+    for (int k = 0; k < 32; k++) begin
+      queue_beat(1, make_desc(44, 2 * k + 1, 0, 0, DT_INT32), contrib[2 * k + 1][0], 0, 0);
+      queue_beat(1, make_desc(UNARMED_OP, 0, 0, 1, DT_INT32), random_line(), 0, 0);
+      if (k < 31) begin
+        queue_packet(1, 44, 2 * k + 2, 2, DT_INT32, 0, 4, 0);
+      end
+    end
+    settle(2000, "packets broken in every park entry");
+    expect_errors(64, 32'h06, 32'h0, 32'h0, "packets broken in every park entry");
+    reg_expect(REG_PARK_USED, 32'h3F, 32'd31, "PARK_USED after packets broken in every entry");
+    clear_errors();
+
+    arm_op(46, 64'h7, 2, DT_FP32);
+    fill_contributions(64'h7, 2, DT_FP32, 0);
+    expect_sum(46, 64'h7, 2, DT_FP32, 1'b1);
+    queue_packet(2, 46, 2, 2, DT_FP32, 0, 0, 0);
+    queue_packet(3, 46, 0, 2, DT_FP32, 0, 20, 0);
+    queue_beat(0, make_desc(46, 1, 0, 0, DT_FP32), contrib[1][0], 80, 0);
+    queue_beat(0, make_desc(UNARMED_OP, 1, 0, 1, DT_FP32), random_line(), 0, 0);
+    wait_op_free(46, 1000);
+    expect_errors(2, 32'h06, 32'h0, 32'h0, "op 46 replayed from the last entry");
+    reg_expect(REG_PARK_USED, 32'h3F, 32'd31, "PARK_USED after op 46");
+
+    queue_packet(0, 44, 0, 2, DT_INT32, 0, 0, 0);
+    wait_traffic(3000, "op 44 replayed from 31 entries");
+    reg_expect(REG_PARK_USED, 32'h3F, 32'h0, "PARK_USED after op 44");
+    clear_errors();
   endtask
 
   // Kind 0 skipped line, 1 early last, 2 missing last, 3 foreign beat. The
@@ -1537,6 +1797,7 @@ module rce_tb;
 
     disarm_cases();
     every_op_case();
+    fixup_every_op();
     error_count_saturates();
   endtask
 
@@ -1633,6 +1894,49 @@ module rce_tb;
     reg_expect(REG_FAILED_LO, '1, failed_ops[31:0], "FAILED_LO of every op");
     reg_expect(REG_FAILED_HI, '1, failed_ops[63:32], "FAILED_HI of every op");
     reg_expect(REG_PARK_USED, 32'h3F, 32'h0, "PARK_USED after every op");
+    clear_errors();
+  endtask
+
+  // Every op armed with ranks 0 to 2. The first packet of each op breaks on
+  // its second beat, the head of rank 1, before its port has read the op's
+  // row, so the expected rank is found again for all 64 ops within a few
+  // cycles. Then the ops of even parity are disarmed, which leaves every
+  // neighbour (one op bit apart) of a disarmed op armed, and rank 2
+  // completes the others.
+  task automatic fixup_every_op();
+    int dtype;
+    bit odd;
+
+    for (int op = 0; op < 64; op++) begin
+      arm_op(op, 64'h7, 2, op < 32 ? DT_FP32 : DT_INT32);
+    end
+    for (int op = 0; op < 64; op++) begin
+      dtype = op < 32 ? DT_FP32 : DT_INT32;
+      odd   = ^op[5:0];
+      fill_contributions(64'h7, 2, dtype, 0);
+      queue_beat(op % 4, make_desc(op, 0, 0, 0, dtype), contrib[0][0], 0, 0);
+      queue_packet(op % 4, op, 1, 2, dtype, 0, 0, 0);
+      if (odd) begin
+        expect_sum(op, 64'h7, 2, dtype, 1'b1);
+        divert = 1'b1;
+        queue_packet((op + 1) % 4, op, 2, 2, dtype, 0, 0, 0);
+        divert = 1'b0;
+      end
+    end
+    settle(3000, "first packet of every op broken");
+    expect_errors(64, 32'h02, 32'h0, 32'h0, "first packet of every op broken");
+
+    for (int op = 0; op < 64; op++) begin
+      if (!(^op[5:0])) begin
+        disarm_op(op);
+      end
+    end
+    wait_cycles(30);
+    release_later();
+    wait_traffic(4000, "ops of odd parity after the DISARMs");
+    expect_errors(64, 32'h02, 32'h0, 32'h0, "ops of odd parity after the DISARMs");
+    reg_expect(REG_FAILED_LO, '1, '1, "FAILED_LO after every op broke");
+    reg_expect(REG_FAILED_HI, '1, '1, "FAILED_HI after every op broke");
     clear_errors();
   endtask
 
