@@ -473,15 +473,16 @@ the top). The results are in the README and the run table.
 10 Sizes
 ========
 
-The first synthesis at SS gave the cell counts in the following table.
+The synthesis at SS gave the cell counts in the following table (the
+sequencer from run R10, the other levels from run R01).
 
 =================  ==========  ===========  ==========  ============================
 Level              Estimate    Synthesized  Flip-flops  Placed (with taps, buffers)
 =================  ==========  ===========  ==========  ============================
 rce_slice          64,000      34,727       9,894       42,210
-rce_sequencer      50,000      110,074      32,015      136,732
+rce_sequencer      50,000      106,353      32,019      132,887
 rce_top            28,000      1,385        436         9,739
-Total              334,000     250,367                             
+Total              334,000     246,646                             
 =================  ==========  ===========  ==========  ============================
 
 The total counts the slice four times. ``LANES`` is at its largest value
