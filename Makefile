@@ -95,7 +95,7 @@ ci: model-test
 	$(MAKE) -j 3 signoff-quick SIGNOFF_J=4
 	$(MAKE) place check-floorplan flow-slack signoff-early
 	$(MAKE) flow-finish
-	$(MAKE) flow-results equivalence latency reset-check scan-shift x-reset
+	$(MAKE) flow-results equivalence latency reset-check netlist scan-shift x-reset
 
 help:
 	@echo "targets: ci bench unit model model-test synth floorplan place abstract pictures"
