@@ -26,8 +26,8 @@ rce_slice_BOXES     :=
 rce_sequencer_BOXES :=
 rce_top_BOXES       := rce_slice rce_sequencer td_sensor
 
-# Netlist that the equivalence check proves: the routed one where the level
-# routes, else the placed one.
+# Last stage of each level: the equivalence check proves its netlist and
+# the picture shows its layout, the routed one where the level routes.
 rce_slice_EQ_NETLIST     := final
 rce_sequencer_EQ_NETLIST := placed
 rce_top_EQ_NETLIST       := placed
@@ -227,17 +227,17 @@ $$($(1)_DIR)/$(1).lef: $$($(1)_DIR)/abstract.stamp
 
 $$(foreach corner,$$(FLOW_CORNERS),$$($(1)_DIR)/$(1).$$(corner).lib): $$($(1)_DIR)/$(1).lef
 
-# Picture of the placed level, drawn by OpenROAD from the DEF, then scaled
-# and cut to 16 colours, which keeps it under about 100 kB
-$$($(1)_DIR)/picture.stamp: $$($(1)_DIR)/$(1).placed.odb flow-force
-	$$(call content_stamp,$$@,$$($(1)_DIR)/$(1).placed.def flow/lib/picture.tcl flow/lib/platform.tcl \
+# Picture of the level's last stage, drawn by OpenROAD from the DEF, then
+# scaled and cut to 16 colours, which keeps it under about 100 kB
+$$($(1)_DIR)/picture.stamp: $$($(1)_DIR)/$(1).$$(if $$(filter final,$$($(1)_EQ_NETLIST)),final.def,placed.odb) flow-force
+	$$(call content_stamp,$$@,$$($(1)_DIR)/$(1).$$($(1)_EQ_NETLIST).def flow/lib/picture.tcl flow/lib/platform.tcl \
 	  $(if $(filter rce_top,$(1)),$$(TOP_BLOCK_VIEWS)),$$($(1)_PICTURE))
 
 doc/images/$(1).png: $$($(1)_DIR)/picture.stamp
 	@mkdir -p doc/images
 	@rm -f $$@
 	$$(call run_stage,$$($(1)_DIR)/logs/picture.log,QT_QPA_PLATFORM=offscreen FLOW_LEVEL=$(1) \
-	  FLOW_DEF=$$($(1)_DIR)/$(1).placed.def FLOW_PICTURE=$$@ \
+	  FLOW_DEF=$$($(1)_DIR)/$(1).$$($(1)_EQ_NETLIST).def FLOW_PICTURE=$$@ \
 	  FLOW_BLOCK_LEFS="$(if $(filter rce_top,$(1)),$$(filter %.lef,$$(TOP_BLOCK_VIEWS)))" \
 	  openroad -no_splash -exit flow/lib/picture.tcl)
 	@magick $$@ -resize $$($(1)_PICTURE)x -colors 16 -strip $$@
