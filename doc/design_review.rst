@@ -2,9 +2,9 @@
 .. design_review.rst    Review findings against the plan and their cover
 .. ===========================================================================
 
-========================
+=========================
 HOPSACK-RCE Design Review
-========================
+=========================
 
 1 Findings
 ==========

@@ -2,9 +2,9 @@
 .. integration.rst      Notes for integrating the combiner into the NIC top
 .. ===========================================================================
 
-==============================
+=============================
 HOPSACK-RCE Integration Notes
-==============================
+=============================
 
 1 Hand-off
 ==========

@@ -2,9 +2,9 @@
 .. interface.rst        Ports, registers and behaviour seen from outside
 .. ===========================================================================
 
-======================================
+===================================
 HOPSACK-RCE Interface Specification
-======================================
+===================================
 
 1 Overview
 ==========
@@ -290,38 +290,38 @@ ignored. A read of a write-only register returns 0.
 
 The registers are listed in the following table.
 
-=======  ==============  =====  ======  ==========================================
-Address  Name            Type   Domain  Fields
-=======  ==============  =====  ======  ==========================================
-0x000    ``CAPABILITY``  RO     APB     7:0 lanes, 15:8 slices (4), 23:16 park
-                                        entries (32), 31:24 operations (64)
-0x004    ``STATUS``      RO     APB     0 core in reset, 1 alarm
-0x008    ``OP_SELECT``   RW     APB     5:0 operation
-0x00C    ``OP_MASK_LO``  RW     APB     Participant mask, ranks 31 to 0
-0x010    ``OP_MASK_HI``  RW     APB     Participant mask, ranks 63 to 32
-0x014    ``OP_CONFIG``   RW     APB     2:0 line count minus 1, 5:4 dtype
-0x018    ``OP_COMMAND``  WO     core    Write 1 for ARM, 2 for DISARM of the
-                                        selected operation; other values end
-                                        with ``apb_slverr``
-0x01C    ``OP_STATUS``   RO     core    1:0 state of the selected operation
-                                        (0 idle, 1 armed, 2 draining,
-                                        3 disarming), 2 failed, 13:8 expected
-                                        rank, 22:16 ranks still to be summed
-0x020    ``FAILED_LO``   RO     core    Failed flags, operations 31 to 0
-0x024    ``FAILED_HI``   RO     core    Failed flags, operations 63 to 32
-0x028    ``ERR_FLAGS``   W1C    core    Bit k set when error kind k occurs
-0x02C    ``ERR_LAST``    RO     core    5:0 operation, 11:6 rank, 14:12 source
-                                        (port 0 to 3, or 4 for the park
-                                        buffer), 18:16 kind, of the last error
-0x030    ``ERR_COUNT``   RW     core    15:0 errors, saturating; any write
-                                        clears it
-0x034    ``PARK_USED``   RO     core    5:0 park entries in use
-0x040    ``SNS_CONTROL`` RW     APB     0 sensor enable
-0x044    ``SNS_CONFIG``  RW     APB     7:0 sensor configuration (alarm
-                                        thresholds)
-0x048    ``SNS_CODE``    RO     APB     11:0 last sensor code, 31 a code has
-                                        arrived since ``presetn``
-=======  ==============  =====  ======  ==========================================
+=======  ===============  =====  ======  ==========================================
+Address  Name             Type   Domain  Fields
+=======  ===============  =====  ======  ==========================================
+0x000    ``CAPABILITY``   RO     APB     7:0 lanes, 15:8 slices (4), 23:16 park
+                                         entries (32), 31:24 operations (64)
+0x004    ``STATUS``       RO     APB     0 core in reset, 1 alarm
+0x008    ``OP_SELECT``    RW     APB     5:0 operation
+0x00C    ``OP_MASK_LO``   RW     APB     Participant mask, ranks 31 to 0
+0x010    ``OP_MASK_HI``   RW     APB     Participant mask, ranks 63 to 32
+0x014    ``OP_CONFIG``    RW     APB     2:0 line count minus 1, 5:4 dtype
+0x018    ``OP_COMMAND``   WO     core    Write 1 for ARM, 2 for DISARM of the
+                                         selected operation; other values end
+                                         with ``apb_slverr``
+0x01C    ``OP_STATUS``    RO     core    1:0 state of the selected operation
+                                         (0 idle, 1 armed, 2 draining,
+                                         3 disarming), 2 failed, 13:8 expected
+                                         rank, 22:16 ranks still to be summed
+0x020    ``FAILED_LO``    RO     core    Failed flags, operations 31 to 0
+0x024    ``FAILED_HI``    RO     core    Failed flags, operations 63 to 32
+0x028    ``ERR_FLAGS``    W1C    core    Bit k set when error kind k occurs
+0x02C    ``ERR_LAST``     RO     core    5:0 operation, 11:6 rank, 14:12 source
+                                         (port 0 to 3, or 4 for the park
+                                         buffer), 18:16 kind, of the last error
+0x030    ``ERR_COUNT``    RW     core    15:0 errors, saturating; any write
+                                         clears it
+0x034    ``PARK_USED``    RO     core    5:0 park entries in use
+0x040    ``SNS_CONTROL``  RW     APB     0 sensor enable
+0x044    ``SNS_CONFIG``   RW     APB     7:0 sensor configuration (alarm
+                                         thresholds)
+0x048    ``SNS_CODE``     RO     APB     11:0 last sensor code, 31 a code has
+                                         arrived since ``presetn``
+=======  ===============  =====  ======  ==========================================
 
 All fields reset to 0, but ``CAPABILITY``. A failed flag is cleared when its
 operation is armed. ``OP_STATUS`` reports expected rank 0 and no ranks to be

@@ -2,9 +2,9 @@
 .. specification.rst    Design specification: architecture, floorplan, clocks
 .. ===========================================================================
 
-=====================================
+================================
 HOPSACK-RCE Design Specification
-=====================================
+================================
 
 1 Design
 ========
@@ -21,14 +21,14 @@ corner (0.63 V, 100 C).
 The design is built as three levels, given in the following table. The cell
 counts are those of the first synthesis (section 10).
 
-=================  ==============  ===================  ===========================================
-Level              Module          Instances            Macros
-=================  ==============  ===================  ===========================================
-``rce_slice``      rce_slice       u_slice0 to u_slice3 8 fakeregfile_128x64
-``rce_sequencer``  rce_sequencer   u_seq                8 fakeram_256x64, 1 fakeram_32x46,
-                                                        1 fakeregfile_64x64
-``rce_top``        rce_top         one                  td_sensor (black box) and the five partitions
-=================  ==============  ===================  ===========================================
+=================  ==============  =====================  ===========================================
+Level              Module          Instances              Macros
+=================  ==============  =====================  ===========================================
+``rce_slice``      rce_slice       u_slice0 to u_slice3   8 fakeregfile_128x64
+``rce_sequencer``  rce_sequencer   u_seq                  8 fakeram_256x64, 1 fakeram_32x46,
+                                                          1 fakeregfile_64x64
+``rce_top``        rce_top         one                    td_sensor (black box) and the five partitions
+=================  ==============  =====================  ===========================================
 
 The 42 SRAM macros are 32 in the slices and 10 in the sequencer. The sizing
 parameter ``LANES`` (16, or 8) sets the adder lanes of each slice.
@@ -221,14 +221,14 @@ plan's table, and is written at edge 11 in the worst case.
 Every partition port is registered inside its partition. The bundles that
 cross a slice's inner edge are given in the following table.
 
-=================  ===============================================  =====
-Direction          Bundle                                           Bits
-=================  ===============================================  =====
-To the sequencer   Own port beat, passed outer port beat            2 x 531
-To the sequencer   Drain line, own or passed from the outer slice   516
-From the sequencer Command for this slice and for the outer slice   2 x 534
-From the sequencer Credits for both ports                           2
-=================  ===============================================  =====
+===================  ===============================================  =====
+Direction            Bundle                                           Bits
+===================  ===============================================  =====
+To the sequencer     Own port beat, passed outer port beat            2 x 531
+To the sequencer     Drain line, own or passed from the outer slice   516
+From the sequencer   Command for this slice and for the outer slice   2 x 534
+From the sequencer   Credits for both ports                           2
+===================  ===============================================  =====
 
 A beat holds the payload, operation, rank, line, last, FP32 flag and a
 malformed flag. A command holds the payload, word address, FP32 flag, kind,
@@ -272,13 +272,13 @@ port 0.40 ns at the sequencer.
 The clocks are given in the following table. The three are asynchronous to
 each other.
 
-===========  ==========  =========  ==================================
-Clock        Mode func   Mode shift Registers
-===========  ==========  =========  ==================================
-``clk``      800 ps      10 ns      Partitions, top pipeline, alarm
-``pclk``     10 ns       10 ns      APB block
-``sns_clk``  10 ns       10 ns      Sensor interface (both edges)
-===========  ==========  =========  ==================================
+===========  ==========  ===========  ==================================
+Clock        Mode func   Mode shift   Registers
+===========  ==========  ===========  ==================================
+``clk``      800 ps      10 ns        Partitions, top pipeline, alarm
+``pclk``     10 ns       10 ns        APB block
+``sns_clk``  10 ns       10 ns        Sensor interface (both edges)
+===========  ==========  ===========  ==================================
 
 Mode shift holds ``scan_en`` and ``test_mode`` at 1. Uncertainty is 25 ps
 for setup and 8 ps for hold in both modes.

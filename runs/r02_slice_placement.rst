@@ -2,9 +2,9 @@
 .. r02_slice_placement.rst  Placement and trial global route of the slice
 .. ===========================================================================
 
-==============================================
+=================================================
 R02 Placement and Trial Global Route of the Slice
-==============================================
+=================================================
 
 The slice was floorplanned at 62% (100.2 x 140.4 um, four columns of two
 register files along the north edge), placed with timing and routability
@@ -12,17 +12,17 @@ driven global placement, buffered at its ports and repaired for slew and
 load. The trial global route (``make congestion-rce_slice``) holds back 30%
 of each layer's tracks.
 
-===========================  ==========  ============
-Figure                       Placement   Global route
-===========================  ==========  ============
-Worst setup slack            +15.5 ps    +4.8 ps
-Total negative slack         0           0
-Utilization                  64.4%
-SLVT share of cells          31.2%
-Placed cells (taps included) 42,210
-Overflow, adjusted capacity              16,821 tracks
-Share of die over 100%                   11.4%
-===========================  ==========  ============
+=============================  ==========  ============
+Figure                         Placement   Global route
+=============================  ==========  ============
+Worst setup slack              +15.5 ps    +4.8 ps
+Total negative slack           0           0
+Utilization                    64.4%
+SLVT share of cells            31.2%
+Placed cells (taps included)   42,210
+Overflow, adjusted capacity                16,821 tracks
+Share of die over 100%                     11.4%
+=============================  ==========  ============
 
 The global route's own report reads as follows.
 

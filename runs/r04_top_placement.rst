@@ -2,9 +2,9 @@
 .. r04_top_placement.rst  Top placement on the partitions' views
 .. ===========================================================================
 
-===============================
+================================
 R04 Top Placement on Block Views
-===============================
+================================
 
 The top was placed with the partitions as blocks, timed by the Liberty
 views written from their placed databases (one session per corner, ideal

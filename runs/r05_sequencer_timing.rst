@@ -2,7 +2,7 @@
 .. r05_sequencer_timing.rst  Sequencer inputs and verdicts brought to time
 .. ===========================================================================
 
-=========================================
+================================================
 Sequencer Inputs and Verdicts in Time (R09, R10)
 ================================================
 

@@ -2,9 +2,9 @@
 .. r06_slice_to_gds.rst  Slice clock tree, routing and GDS
 .. ===========================================================================
 
-=====================================
+=======================================
 Slice Clock Tree, Routing and GDS (R11)
-======================================
+=======================================
 
 The slice was taken from its placed database through the clock tree,
 global and detailed routing, fill and the GDS merge

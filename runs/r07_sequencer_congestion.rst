@@ -2,7 +2,7 @@
 .. r07_sequencer_congestion.rst  Sequencer global route at two outlines
 .. ===========================================================================
 
-=======================================
+==========================================
 Sequencer Global Route, Two Outlines (R12)
 ==========================================
 

@@ -2,7 +2,7 @@
 .. r08_budgets_and_top.rst  Budgets toward the sequencer, top to global route
 .. ===========================================================================
 
-=============================================
+====================================================
 Budgets Toward the Sequencer, Top Routing (R13, R14)
 ====================================================
 

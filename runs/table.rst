@@ -2,9 +2,9 @@
 .. table.rst            Table of implementation runs
 .. ===========================================================================
 
-========
+=========
 Run Table
-========
+=========
 
 Every run that decided something is listed in the following table, with
 its record. Slack is setup slack at SS with 5% OCV and 25 ps uncertainty,
@@ -15,22 +15,22 @@ tree. Overflow is from global route, in tracks over the capacity with 30%
 of each layer held back, or as the share of the die over 100%. DRC is the
 router's violation count.
 
-===  ==============  ==============  =========  =========  =========  =========  =========  ========  ======================
-Run  Level           Stage           WNS (ps)   TNS (ns)   Hold       Overflow   DRC        Area um2  Record
-===  ==============  ==============  =========  =========  =========  =========  =========  ========  ======================
-R01  all             synthesis       see rec.              n/a        n/a        n/a                  r01_first_synthesis
-R02  rce_slice       placement       +15.5      0          n/a                   n/a        9,058     r02_slice_placement
-R03  rce_slice       global route    +4.8       0          n/a        16,821     n/a        9,058     r02_slice_placement
-R04  rce_sequencer   placement       -240.9     -606.7     n/a                   n/a        27,346    r03_sequencer
-R05  rce_sequencer   synthesis       -88 (est)             n/a        n/a        n/a        21,877    r03_sequencer
-R06  rce_sequencer   placement       -182.9     see rec.   n/a                   n/a        28,086    r03_sequencer
-R07  rce_top         placement       -942.4     -8.0       n/a                   n/a                  r04_top_placement
-R08  rce_top         placement       -131.4     see rec.   n/a                   n/a                  r04_top_placement
-R09  rce_sequencer   placement       -90.6      -67.8      n/a                   n/a        22,297    r05_sequencer_timing
-R10  rce_sequencer   placement       -24.2      -1.3       n/a                   n/a                  r05_sequencer_timing
-R11  rce_slice       routed, GDS     +8.8       0          +9.0                  0          7,488     r06_slice_to_gds
-R12  rce_sequencer   global route    -682       see rec.   -20.5      67.7% >100 n/a                  r07_sequencer_congestion
-R13  rce_sequencer   clock tree      -45.7      see rec.   -5.9                  n/a                  r08_budgets_and_top
-R13  rce_slice       routed, GDS     +2.4       0          +1.0                  0          7,400     r08_budgets_and_top
-R14  rce_top         clock tree      +16.9      see rec.   -19.0      0.8% >100  n/a                  r08_budgets_and_top
-===  ==============  ==============  =========  =========  =========  =========  =========  ========  ======================
+===  ==============  ==============  =========  =========  =========  ===========  =========  ========  ======================
+Run  Level           Stage           WNS (ps)   TNS (ns)   Hold       Overflow     DRC        Area um2  Record
+===  ==============  ==============  =========  =========  =========  ===========  =========  ========  ======================
+R01  all             synthesis       see rec.              n/a        n/a          n/a                  r01_first_synthesis
+R02  rce_slice       placement       +15.5      0          n/a                     n/a        9,058     r02_slice_placement
+R03  rce_slice       global route    +4.8       0          n/a        16,821       n/a        9,058     r02_slice_placement
+R04  rce_sequencer   placement       -240.9     -606.7     n/a                     n/a        27,346    r03_sequencer
+R05  rce_sequencer   synthesis       -88 (est)             n/a        n/a          n/a        21,877    r03_sequencer
+R06  rce_sequencer   placement       -182.9     see rec.   n/a                     n/a        28,086    r03_sequencer
+R07  rce_top         placement       -942.4     -8.0       n/a                     n/a                  r04_top_placement
+R08  rce_top         placement       -131.4     see rec.   n/a                     n/a                  r04_top_placement
+R09  rce_sequencer   placement       -90.6      -67.8      n/a                     n/a        22,297    r05_sequencer_timing
+R10  rce_sequencer   placement       -24.2      -1.3       n/a                     n/a                  r05_sequencer_timing
+R11  rce_slice       routed, GDS     +8.8       0          +9.0                    0          7,488     r06_slice_to_gds
+R12  rce_sequencer   global route    -682       see rec.   -20.5      67.7% >100   n/a                  r07_sequencer_congestion
+R13  rce_sequencer   clock tree      -45.7      see rec.   -5.9                    n/a                  r08_budgets_and_top
+R13  rce_slice       routed, GDS     +2.4       0          +1.0                    0          7,400     r08_budgets_and_top
+R14  rce_top         clock tree      +16.9      see rec.   -19.0      0.8% >100    n/a                  r08_budgets_and_top
+===  ==============  ==============  =========  =========  =========  ===========  =========  ========  ======================
