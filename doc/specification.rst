@@ -334,32 +334,44 @@ every slice's inner edge faces the sequencer. The sensor bay holds
 td_sensor at mid-height with its 6 um halo, the APB block, the sensor
 interface and the alarm synchronizer. The south channel carries the handler
 port buffers and the north channel the result port buffers, the clock trunk
-and the raw alarm. The outline of the first placement is given in the
+and the raw alarm. The outline fixed at RTL freeze is given in the
 following table. Every horizontal size is a whole number of 1.728 um steps,
 the common pitch of the sites and of the vertical tracks, so that abutting
 blocks stay on track.
 
-==========================  ===============  =================================
+==========================  ===============  =====================================
 Item                        Width x height   Source
                             (um)
-==========================  ===============  =================================
-Die                         767.2 x 155.5    Sum of the blocks and channels
-Slice                       100.2 x 140.4    Synthesized area at 62%
-Sequencer                   304.1 x 140.4    Synthesized area at 62%
+==========================  ===============  =====================================
+Die                         832.9 x 166.3    5:1 strip, rounded up to a step
+Slice                       105.4 x 151.2    Routed cells and macros under 62%
+Sequencer                   343.9 x 151.2    Rest of the strip (52% at placement)
 Sensor bay                  36.3             Sensor, halo and APB block
 Control end                 12.1
-Gap between partitions      3.5
+East end                    3.5
+Gap between partitions      6.9              One gcell column for the edge bundles
 South channel               8.6              32 rows, on the partitions' tracks
 North channel               6.5
-==========================  ===============  =================================
+==========================  ===============  =====================================
 
-The partition width is derived from synthesis: the area of the synthesized
-cells, with every flip-flop counted as its scan twin and a buffer at every
-port, plus the macros, at 62% of the partition. The sequencer came out at
-304 um against the plan's 188 um, because it holds about 32,000 flip-flops
-and 110,000 cells (section 10). The strip keeps its 5:1 aspect only
-because the partitions are 140.4 um tall. A smaller sequencer is the first
-item of work (section 10).
+The outline is derived from the measured areas. The routed slice of run
+R13 holds 7,400 um2 of cells, 2,247 um2 of register files and its taps,
+9,700 um2 in all. The placed sequencer of run R15 holds 22,500 um2 of cells
+and 5,920 um2 of macros. Its clock tree and hold repair add about 10% to the
+cells (run R12), so it needs about 31,000 um2, or 49,800 um2 at 62%. With
+the fixed widths of the ends, the bay and the gaps (86.4 um) and the
+channels (15.1 um), a strip of height H and width 5(H + 15.1) holds the
+four slices and the sequencer at 62% when
+
+    5 (H + 15.1) = 86.4 + (4 x 15,650 + 49,800) / H
+
+which gives H = 151.0 um, rounded up to 560 rows (151.2 um). The slice
+then takes 15,650 / 151.2 = 103.5 um, rounded up to 103.68 um. Routed at
+that width (run R15) it came out at 62.5%, so it has one more step,
+105.408 um. The die is 5 x 166.32 = 831.6 um, rounded up to 832.9 um, and
+the sequencer takes what is left of it, 343.9 um, which keeps it under 62%
+and gives its crossbar room for wires (section 6.3). The partitions' placed utilization is checked against 62% in
+CI, and the routed figure is reported by the flow.
 
 6.2 Slice
 ---------
@@ -376,21 +388,30 @@ pins lie on the south edge.
 6.3 Sequencer
 -------------
 
-The eight park RAMs stand along the south edge in back-to-back pairs with
-pin channels between the pairs. The bitmap register file and the header RAM
-sit at the north edge near the middle. The RAMs are inset 21.6 um from the
-west and east edges, where the edge pins on M2 and M4 below the RAMs' tops
-turn north. The west and east edge pins use the slices' y positions, the
-result port pins lie on the north edge and the configuration pins face the
-sensor bay.
+Nearly every bit of the edge bundles runs east or west through the middle
+of the sequencer, where the crossbar meets the park data, so the middle is
+kept free of macros. The eight park RAMs stand flush with the north edge in
+a west group (RAMs 0 to 3) and an east group (RAMs 4 to 7), each of two
+back-to-back pairs with a 10.8 um pin channel inside each pair, inset
+21.6 um from the side edges. The bitmap register file and the header RAM
+stand at the north edge on either side of the middle, under the clock pin.
+The west and east edge pins use the slices' y positions, the result port
+pins lie on the north edge and the configuration pins face the sensor bay.
+Runs R12 and R15 led to this arrangement. A RAM row along the south edge
+blocked M2 and M4 under the edge bundles and overflowed global routing on
+two thirds of the partition, and a row in the middle crowded the crossbar.
 
 6.4 Pin plan
 ------------
 
 One script places the pins of all three levels from the same list of y
 positions, so that a slice's inner edge, the next slice's outer edge and
-the sequencer's west and east edges line up without jogs. The mirrored
-slices are moved 24 nm east so that their pins fall on the top's tracks.
+the sequencer's west and east edges line up without jogs. The five bundles
+of an edge are interleaved bit by bit: bit k of the beat, the passed beat,
+the drain, the passed command and the command take neighbouring positions,
+so that data bit k crosses the feedthrough stations and the crossbar at one
+height. The mirrored slices are moved 24 nm east so that their pins fall on
+the top's tracks.
 
 7 Power
 =======

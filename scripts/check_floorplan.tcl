@@ -77,9 +77,9 @@ foreach inst [$block getInsts] {
 set core [$block getCoreArea]
 set core_area [expr {[$core dx] * double([$core dy]) / $dbu / $dbu}]
 set utilization [expr {100.0 * $used / $core_area}]
-puts [format "utilization %.1f%% (target %d%%)" $utilization $target_utilization]
-if {$level ne "rce_top" && abs($utilization - $target_utilization) > 5.0} {
-  fail [format "utilization %.1f%% is more than 5 points from %d%%" $utilization $target_utilization]
+puts [format "utilization %.1f%% (at most %d%%)" $utilization $target_utilization]
+if {$level ne "rce_top" && $utilization > $target_utilization} {
+  fail [format "utilization %.1f%% is over %d%%" $utilization $target_utilization]
 }
 
 # ----------------------------------------------------------------------------

@@ -2,9 +2,9 @@
 # partition.tcl        Height, width and edge pin plan of the partitions
 # ============================================================================
 
-# Slices and the sequencer abut at the top, so they share one height (520
+# Slices and the sequencer abut at the top, so they share one height (560
 # rows) and every edge pin keeps its y position across the boundary.
-set partition_height 140.4
+set partition_height 151.2
 
 # Macros keep a strip free along the west and east edges, where the edge
 # pins enter.
@@ -25,11 +25,17 @@ set min_routing_layer M2
 set max_routing_layer M6
 set supply_pin_layer  M6
 
-# Width at which the synthesized cells, with every flop counted as its scan
-# twin, a buffer at every port and the macros fill the given share of the
-# partition, but no less than the macro arrangement needs.
-proc partition_width {utilization min_width} {
+# Outline width of a partition, checked against what its macros need, with
+# the share of the outline that the synthesized cells (every flop counted
+# as its scan twin, a buffer at every port) and the macros fill
+proc partition_width {width min_width} {
   global partition_height width_step primary_vt
+  if {$width < $min_width} {
+    error [format "outline width %.3f um is below the %.3f um that the macros need" $width $min_width]
+  }
+  if {abs($width / $width_step - round($width / $width_step)) > 1e-6} {
+    error "outline width $width um is not a whole number of $width_step um steps"
+  }
   set db    [ord::get_db]
   set dbu   [[ord::get_db_tech] getDbUnitsPerMicron]
   set port_buffer [$db findMaster BUFx2_ASAP7_75t_$primary_vt]
@@ -42,9 +48,6 @@ proc partition_width {utilization min_width} {
     }
     set area [expr {$area + [$master getWidth] * double([$master getHeight]) / $dbu / $dbu}]
   }
-  set width [expr {$area / ($utilization / 100.0) / $partition_height}]
-  set width [expr {max($width, $min_width)}]
-  set width [expr {ceil($width / $width_step - 1e-9) * $width_step}]
   puts [format "outline: %.1f um2 of cells and macros, %.3f x %.1f um, %.1f%% full" \
     $area $width $partition_height [expr {100.0 * $area / $width / $partition_height}]]
   return $width

@@ -132,13 +132,18 @@ proc spread_slots {layer edge lo hi count} {
 # ----------------------------------------------------------------------------
 # Edge bundles of the partitions
 # ----------------------------------------------------------------------------
-# Bundles from south to north, spread evenly over every second track of M2
-# and every track of M4 below the slice's regfile columns, which block those
-# layers, and over every second track of M6 up to the north edge. The slots
-# depend only on the shared height and grid, so every partition computes the
-# same y for a bundle bit: a slice's inner edge, its outer edge and the
-# sequencer's west and east edges all line up. Beats sit low near the port
-# stations, commands high near the regfiles.
+# Slots run from south to north over every second track of M2 and every
+# track of M4 below the slice's regfile columns, which block those layers,
+# and over every second track of M6 up to the north edge. The slots depend
+# only on the shared height and grid, so every partition computes the same
+# y for a bundle bit: a slice's inner edge, its outer edge and the
+# sequencer's west and east edges all line up.
+#
+# The bundles are interleaved bit by bit: bit k of the beat, the passed
+# beat, the drain, the passed command and the command take neighbouring
+# slots. Data bit k then runs straight across the feedthrough stations and
+# the sequencer's crossbar at one height, where contiguous bundles made
+# every bit climb between the bundles' bands (R15).
 set bundle_order {beat pass drain cmd_pass cmd}
 
 # Slots are found on the east edge and serve both edges, whose rails and
@@ -160,7 +165,8 @@ proc edge_bundle_slots {count} {
   return $picked
 }
 
-# Ports of each bundle on one side of a level, in bundle order
+# Ports of each bundle on one side of a level, valid first, then the bits
+# from bit 0
 proc bundle_ports {prefix bundle} {
   switch $bundle {
     beat     { return [concat [port_bits ${prefix}beat_valid] [port_bits ${prefix}beat]] }
@@ -173,25 +179,33 @@ proc bundle_ports {prefix bundle} {
   }
 }
 
-# Slot range of each bundle, sized by the ports of a full edge
+# Slot indices of each bundle, sized by the ports of a full edge
 proc bundle_ranges {prefix} {
   global bundle_order
-  set first 0
-  set ranges {}
+  set longest 0
   foreach bundle $bundle_order {
-    set count [llength [bundle_ports $prefix $bundle]]
-    dict set ranges $bundle [list $first [expr {$first + $count - 1}]]
-    incr first $count
+    set count($bundle) [llength [bundle_ports $prefix $bundle]]
+    set longest [expr {max($longest, $count($bundle))}]
+    dict set ranges $bundle {}
   }
-  dict set ranges total $first
+  set next 0
+  for {set bit 0} {$bit < $longest} {incr bit} {
+    foreach bundle $bundle_order {
+      if {$bit < $count($bundle)} {
+        dict lappend ranges $bundle $next
+        incr next
+      }
+    }
+  }
+  dict set ranges total $next
   return $ranges
 }
 
 proc place_bundles {edge prefix ranges bundles} {
   set slots [edge_bundle_slots [dict get $ranges total]]
   foreach bundle $bundles {
-    lassign [dict get $ranges $bundle] first last
-    place_on_slots [bundle_ports $prefix $bundle] [lrange $slots $first $last] $edge
+    place_on_slots [bundle_ports $prefix $bundle] \
+      [lmap index [dict get $ranges $bundle] { lindex $slots $index }] $edge
   }
 }
 

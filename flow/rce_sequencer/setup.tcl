@@ -4,9 +4,10 @@
 
 source flow/lib/partition.tcl
 
-# The width follows from synthesis at the target utilization. Die and core
-# coincide, so that macros sit flush with the core edge and the partitions
-# abut.
+# Outline at RTL freeze: the rest of the 5:1 strip once the slices, the
+# sensor bay, the ends and the gaps are counted. Die and core coincide, so
+# that macros sit flush with the core edge and the partitions abut.
+set outline_width      343.872
 set target_utilization 62
 set place_density      0.72
 
@@ -17,9 +18,12 @@ set tags_master        fakeram_32x46
 set macro_halo         1.0
 set min_pin_channel    6.0
 set ram_pin_keepout    4.0
+set ram_channel        10.8
+set ram_back_gap       2.16
+set middle_gap         60.0
 
-# Beside the RAM row the edge strips are wider, because the edge pins on M2
-# and M4 below the RAMs' tops have to turn north there.
+# The RAM row keeps at least this much from the side edges, where the port
+# queues stand.
 set ram_edge_strip     21.6
 set middle_channel     14.04
 

@@ -11,7 +11,7 @@ set column_width   [expr {[$regfile_size getWidth] / double($dbu)}]
 set regfile_height [expr {[$regfile_size getHeight] / double($dbu)}]
 
 set die_height $partition_height
-set die_width  [partition_width $target_utilization \
+set die_width  [partition_width $outline_width \
   [expr {4 * $column_width + 2 * $edge_strip_width + $back_strip_width + 2 * $min_lane_strip}]]
 
 initialize_floorplan -die_area [list 0 0 $die_width $die_height] \
@@ -40,13 +40,22 @@ if {[llength $regfiles] != 8} {
 
 set lane_strip     [expr {($die_width - 4 * $column_width - 2 * $edge_strip_width - $back_strip_width) / 2}]
 
+# A column whose pins face west (R0) has its pin edge 30 nm short of the
+# next M5 track, on the site grid: 0.270 um past a multiple of 0.432 um. With
+# the track 6 nm inside the edge, the router's vias on the pins broke the
+# spacing to the register file's own M4 supply pins.
+set column_orient {MY R0 MY R0}
 set column_x {}
 set x $edge_strip_width
-foreach gap [list $lane_strip $back_strip_width $lane_strip 0] {
-  lappend column_x [expr {round($x / $site_width) * $site_width}]
-  set x [expr {$x + $column_width + $gap}]
+foreach gap [list $lane_strip $back_strip_width $lane_strip 0] orient $column_orient {
+  if {$orient eq "R0"} {
+    set snapped [expr {0.270 + round(($x - 0.270) / 0.432) * 0.432}]
+  } else {
+    set snapped [expr {round($x / $site_width) * $site_width}]
+  }
+  lappend column_x $snapped
+  set x [expr {$snapped + $column_width + $gap}]
 }
-set column_orient {MY R0 MY R0}
 
 foreach {lower upper} $regfiles column {0 1 2 3} {
   set x      [lindex $column_x $column]

@@ -4,9 +4,10 @@
 
 source flow/lib/partition.tcl
 
-# The width follows from synthesis at the target utilization. Die and core
-# coincide, so that macros sit flush with the core edge and the partitions
-# abut.
+# Outline at RTL freeze: the routed cells and macros at the target
+# utilization. Die and core coincide, so that macros sit flush with the
+# core edge and the partitions abut.
+set outline_width      105.408
 set target_utilization 62
 set place_density      0.72
 

@@ -40,9 +40,14 @@ if {[llength $slices] != 4 || [llength $sequencer] != 1 || [llength $sensor] != 
 set slice_width     [master_width rce_slice]
 set sequencer_width [master_width rce_sequencer]
 
-set die_width [expr {$control_end_width + 4 * $slice_width + $sequencer_width + $sensor_bay_width \
-  + 3 * $abutment_gap + $east_end_width}]
 set die_height [expr {$south_channel + $partition_height + $north_channel}]
+set die_width  [expr {ceil($strip_aspect * $die_height / $width_step) * $width_step}]
+set east_end [expr {$die_width - $control_end_width - 4 * $slice_width - $sequencer_width \
+  - $sensor_bay_width - 3 * $abutment_gap}]
+if {$east_end < $east_end_width} {
+  error [format "the blocks leave %.3f um at the east end of a %.1f um strip, under %.3f um" \
+    $east_end $die_width $east_end_width]
+}
 
 initialize_floorplan -die_area [list 0 0 $die_width $die_height] \
   -core_area [list 0 0 $die_width $die_height] -site $site_name

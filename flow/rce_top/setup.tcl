@@ -29,6 +29,7 @@ set control_end_width  12.096
 set abutment_gap       6.912
 set sensor_bay_width   36.288
 set east_end_width     3.456
+set strip_aspect       5.0
 set south_channel      8.64
 set north_channel      6.48
 
