@@ -347,7 +347,7 @@ Die                         832.9 x 166.3    5:1 strip, rounded up to a step
 Slice                       105.4 x 151.2    Routed cells and macros under 62%
 Sequencer                   343.9 x 151.2    Rest of the strip (52% at placement)
 Sensor bay                  36.3             Sensor, halo and APB block
-Control end                 12.1
+Control end                 6.9              West-edge pins and synchronizers
 East end                    3.5
 Gap between partitions      6.9              One gcell column for the edge bundles
 South channel               8.6              32 rows, on the partitions' tracks
@@ -363,9 +363,9 @@ the fixed widths of the ends, the bay and the gaps (86.4 um) and the
 channels (15.1 um), a strip of height H and width 5(H + 15.1) holds the
 four slices and the sequencer at 62% when
 
-    5 (H + 15.1) = 86.4 + (4 x 15,650 + 49,800) / H
+    5 (H + 15.1) = 81.2 + (4 x 15,650 + 49,800) / H
 
-which gives H = 151.0 um, rounded up to 560 rows (151.2 um). The slice
+which gives H = 150.5 um, rounded up to 560 rows (151.2 um). The slice
 then takes 15,650 / 151.2 = 103.5 um, rounded up to 103.68 um. Routed at
 that width (run R15) it came out at 62.5%, so it has one more step,
 105.408 um. The die is 5 x 166.32 = 831.6 um, rounded up to 832.9 um, and

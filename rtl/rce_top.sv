@@ -192,6 +192,10 @@ module rce_top
   // Slices 0 and 1, west
   // ==========================================================================
   // The outer slices leave their passed beats and outer commands open.
+  // An outer slice passes no command outward, so its passed-command inputs
+  // are idle. Their data bits take the command bus whose pins stand beside
+  // them, because tie cells for them sat in the channel and loaded the gap
+  // between the slices with vertical wires.
   /* verilator lint_off PINCONNECTEMPTY */
   rce_slice u_slice0 (
     .clk                  (clk),
@@ -210,7 +214,7 @@ module rce_top
     .inner_cmd_valid      (slice0_cmd_valid),
     .inner_cmd            (slice0_cmd),
     .inner_cmd_pass_valid (1'b0),
-    .inner_cmd_pass       ('0),
+    .inner_cmd_pass       (slice0_cmd),
     .inner_credit         (slice0_credit),
     .inner_credit_pass    (1'b0),
     .outer_beat_valid     (1'b0),
@@ -364,7 +368,7 @@ module rce_top
     .inner_cmd_valid      (slice3_cmd_valid),
     .inner_cmd            (slice3_cmd),
     .inner_cmd_pass_valid (1'b0),
-    .inner_cmd_pass       ('0),
+    .inner_cmd_pass       (slice3_cmd),
     .inner_credit         (slice3_credit),
     .inner_credit_pass    (1'b0),
     .outer_beat_valid     (1'b0),

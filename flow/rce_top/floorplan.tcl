@@ -44,7 +44,7 @@ set die_height [expr {$south_channel + $partition_height + $north_channel}]
 set die_width  [expr {ceil($strip_aspect * $die_height / $width_step) * $width_step}]
 set east_end [expr {$die_width - $control_end_width - 4 * $slice_width - $sequencer_width \
   - $sensor_bay_width - 3 * $abutment_gap}]
-if {$east_end < $east_end_width} {
+if {$east_end < $east_end_width - 1e-6} {
   error [format "the blocks leave %.3f um at the east end of a %.1f um strip, under %.3f um" \
     $east_end $die_width $east_end_width]
 }
@@ -138,6 +138,18 @@ foreach {gap_x0 gap_x1} $gap_edges {
 cut_rows_in [list \
   [expr {$sensor_x - $sensor_halo}] [expr {$sensor_y - $sensor_halo}] \
   [expr {$sensor_x + $sensor_width + $sensor_halo}] [expr {$sensor_y + $sensor_height + $sensor_halo}]]
+
+# The APB block talks to the sequencer's configuration pins at its east end
+# and to the APB pins at the west end of the die, so the placer strung it
+# along the north channel over the sequencer, where the channel overflowed.
+# Soft blockages keep global placement out of the channels over the
+# partitions, which leaves the block in the sensor bay. Clock and repair
+# buffers may still go there.
+foreach inst [list [lindex $slices 0] [lindex $slices 1] $sequencer [lindex $slices 2] [lindex $slices 3]] {
+  lassign [dict get $block_x $inst] block_x0 block_x1
+  create_blockage -soft -region [list $block_x0 $y1 $block_x1 $die_height]
+  create_blockage -soft -region [list $block_x0 0 $block_x1 $y]
+}
 
 tapcell -tapcell_master $tap_cell -endcap_master $tap_cell -distance 25 \
   -halo_width_x $block_halo -halo_width_y $block_halo

@@ -22,7 +22,7 @@ set top_blocks [list \
 # Strip from west to east, in steps of 1.728 um so that every block stays
 # on the sites and vertical tracks. The south channel is 32 rows, so that
 # the partitions' M2, M4 and M6 tracks fall on the top's.
-set control_end_width  12.096
+set control_end_width  6.912
 # The gaps between partitions are wide enough to hold a whole gcell column,
 # because the partitions' abstracts block every layer up to their edges and
 # a gap of 3.5 um left the router too few tracks for the edge bundles.
