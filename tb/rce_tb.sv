@@ -1099,6 +1099,13 @@ module rce_tb;
     // One-line packets of one op back to back after replays
     replay_same_word(54, 56);
 
+    // Replays beside a one-line stream on the next slice
+    replay_beside_stream(56, 1);
+    replay_beside_stream(58, 3);
+
+    // Row reads of port 3 against the replays
+    row_read_sweep(0, 20, 20);
+
     // Random in-order traffic over many ops
     random_rounds(4, 12, 100, 20);
     expect_quiet_end("order");
@@ -1169,6 +1176,73 @@ module rce_tb;
     wait_op_free(op, 1000);
     queue_packet(0, fill_op, 0, 1, DT_INT32, 0, 0, 0);
     wait_traffic(1000, "one-line packets after replays");
+  endtask
+
+  // Op fill_op parks ranks 1 to 31 and replays them in a row once rank 0
+  // arrives. Meanwhile port 1 sends one-line packets of stream_op, whose
+  // line sits on the next slice up, in pairs. The gaps between pairs let the
+  // port queue run empty, so that the first of a pair meets the replay beats
+  // at every phase, and the second must still wait its turn behind it.
+  task automatic replay_beside_stream(int fill_op, int stream_op);
+    logic [511:0] first_line;
+    logic [63:0]  stream_mask;
+    string        what;
+
+    what = $sformatf("replays of op %0d beside a stream of op %0d", fill_op, stream_op);
+    arm_op(fill_op, 64'hFFFFFFFF, 1, DT_INT32);
+    arm_op(stream_op, 64'hFFFF_FFFFFFFF, 1, DT_INT32);
+    fill_contributions(64'hFFFFFFFF, 1, DT_INT32, 0);
+    expect_sum(fill_op, 64'hFFFFFFFF, 1, DT_INT32, 1'b0);
+    first_line = contrib[0][0];
+    for (int r = 1; r < 32; r++) begin
+      queue_packet(2, fill_op, r, 1, DT_INT32, 0, 0, 0);
+    end
+    settle(500, what);
+    reg_expect(REG_PARK_USED, 32'h3F, 32'd31, {what, " PARK_USED"});
+
+    queue_beat(3, make_desc(fill_op, 0, 0, 1, DT_INT32), first_line, 6, 0);
+    stream_mask = 64'hFFFF_FFFFFFFF;
+    fill_contributions(stream_mask, 1, DT_INT32, 0);
+    expect_sum(stream_op, stream_mask, 1, DT_INT32, 1'b0);
+    for (int r = 0; r < 48; r++) begin
+      queue_packet(1, stream_op, r, 1, DT_INT32, 0, (r % 2 == 0) ? 6 + (r / 2) % 3 : 0, 0);
+    end
+    wait_traffic(2000, what);
+  endtask
+
+  // Op first_op + i parks rank 1 from port 0. Port 3 then sends its rank 0,
+  // whose end starts the replay of rank 1, and after a gap of i cycles rank
+  // i of row_op. In one of the gaps the replay and port 3 ask for their rows
+  // in the same cycle, and the row port must serve both in turn.
+  task automatic row_read_sweep(int first_op, int count, int row_op);
+    logic [511:0] zero_lines [32];
+    logic [511:0] row_lines  [32];
+    logic [63:0]  row_mask;
+    string        what;
+
+    what     = $sformatf("row reads of port 3 against replays, ops %0d to %0d", first_op, first_op + count - 1);
+    row_mask = (64'd1 << count) - 1;
+    arm_op(row_op, row_mask, 1, DT_INT32);
+    fill_contributions(row_mask, 1, DT_INT32, 0);
+    expect_sum(row_op, row_mask, 1, DT_INT32, 1'b0);
+    for (int i = 0; i < count; i++) begin
+      row_lines[i] = contrib[i][0];
+    end
+    for (int i = 0; i < count; i++) begin
+      arm_op(first_op + i, 64'h3, 1, DT_INT32);
+      fill_contributions(64'h3, 1, DT_INT32, 0);
+      expect_sum(first_op + i, 64'h3, 1, DT_INT32, 1'b0);
+      zero_lines[i] = contrib[0][0];
+      queue_packet(0, first_op + i, 1, 1, DT_INT32, 0, 0, 0);
+    end
+    settle(500, what);
+    reg_expect(REG_PARK_USED, 32'h3F, 32'(count), {what, " PARK_USED"});
+
+    for (int i = 0; i < count; i++) begin
+      queue_beat(3, make_desc(first_op + i, 0, 0, 1, DT_INT32), zero_lines[i], 40, 0);
+      queue_beat(3, make_desc(row_op, i, 0, 1, DT_INT32), row_lines[i], i, 0);
+    end
+    wait_traffic(3000, what);
   endtask
 
   // Random traffic: rounds of ops armed in order, each op on random ports.
@@ -2094,6 +2168,82 @@ module rce_tb;
     if (replay_cuts == 0) begin
       fail("no DISARM of the sweep landed in a replay");
     end
+
+    completion_race_search(56);
+  endtask
+
+  // A packet that completes op is sent some cycles into a DISARM of the op,
+  // with the result port closed. A refused DISARM found the op draining, so
+  // the result must follow. An accepted one found it armed, so no result
+  // may ever leave.
+  task automatic completion_race(int op, int delay, output bit refused);
+    logic [31:0] rdata;
+    bit          slverr;
+    int          waits;
+    bit          aborted;
+    string       what;
+
+    what = $sformatf("DISARM of op %0d with its last packet %0d cycles later", op, delay);
+    res_hold_low = 1'b1;
+    arm_op(op, 64'h1, 1, DT_INT32);
+    fill_contributions(64'h1, 1, DT_INT32, 0);
+    align_pclk();
+    fork
+      apb_transfer(1'b1, REG_OP_COMMAND, CMD_DISARM, rdata, slverr, waits, aborted);
+      begin
+        wait_cycles(delay);
+        queue_packet(0, op, 0, 1, DT_INT32, 0, 0, 0);
+      end
+    join
+    if (aborted) begin
+      fail({what, ": APB access aborted"});
+    end
+    wait_ports(500, what);
+    wait_cycles(40);
+    refused = slverr;
+    if (refused) begin
+      expect_sum(op, 64'h1, 1, DT_INT32, 1'b0);
+    end
+    res_hold_low = 1'b0;
+    wait_traffic(1000, what);
+  endtask
+
+  // The outcome turns from refused to accepted as the packet goes later, and
+  // the search finds the first accepted delay, where the DISARM and the
+  // completion meet in one cycle. A result of another op must then leave.
+  task automatic completion_race_search(int op);
+    bit refused;
+    int low;
+    int high;
+    int middle;
+
+    clear_errors();
+    low  = 0;
+    high = 96;
+    completion_race(op, low, refused);
+    if (!refused) begin
+      fail($sformatf("DISARM of op %0d not refused with its packet sent at once", op));
+    end
+    completion_race(op, high, refused);
+    if (refused) begin
+      fail($sformatf("DISARM of op %0d refused with its packet %0d cycles late", op, high));
+    end
+    while (high - low > 1) begin
+      middle = (low + high) / 2;
+      completion_race(op, middle, refused);
+      if (refused) begin
+        low = middle;
+      end else begin
+        high = middle;
+      end
+    end
+    $display("DISARM of op %0d refused up to a delay of %0d cycles, accepted from %0d", op, low, high);
+    reg_expect(REG_ERR_FLAGS, 32'h3B, 32'h0, $sformatf("DISARM against the completion of op %0d", op));
+    clear_errors();
+
+    arm_op(op + 1, 64'h3, 2, DT_FP32);
+    plan_operation(op + 1, 64'h3, 2, DT_FP32, 0, 0, 1, 0);
+    wait_traffic(1000, $sformatf("op %0d after the DISARM search", op + 1));
   endtask
 
   task automatic replay_cut_case(int op, int delay);
@@ -2140,6 +2290,17 @@ module rce_tb;
     res_hold_low = 1'b0;
     wait_traffic(1000, what);
     clear_errors();
+  endtask
+
+  // Moves to a pclk edge that falls in the first half of a clk period, so
+  // that a core command and a beat keep their distance in clk cycles
+  task automatic align_pclk();
+    real phase;
+    do begin
+      @(posedge pclk);
+      phase = $realtime - clk_phase;
+      phase = phase - clk_period * $floor(phase / clk_period);
+    end while (phase >= clk_period / 2.0);
   endtask
 
   // Waits until a port has taken nothing for a while
