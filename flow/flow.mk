@@ -29,14 +29,12 @@ rce_top_BOXES       := rce_slice rce_sequencer td_sensor
 # Last stage of each level: the equivalence check proves its netlist and
 # the picture shows its layout, the routed one where the level routes.
 rce_slice_EQ_NETLIST     := final
-rce_sequencer_EQ_NETLIST := placed
+rce_sequencer_EQ_NETLIST := final
 rce_top_EQ_NETLIST       := placed
 
-# Database that a partition's views come from. The sequencer does not route
-# yet (global route overflows), so the top is built on its clock-tree
-# database, with estimated wires, until it does.
+# Database that a partition's views come from
 rce_slice_VIEW_SOURCE     := final
-rce_sequencer_VIEW_SOURCE := cts
+rce_sequencer_VIEW_SOURCE := final
 
 rce_slice_PICTURE     := 500
 rce_sequencer_PICTURE := 700
@@ -67,6 +65,7 @@ FLOW_FLOORPLAN  := $(FLOW_COMMON) flow/lib/stage_floorplan.tcl flow/lib/partitio
 FLOW_PLACE      := $(FLOW_COMMON) flow/lib/stage_place.tcl flow/lib/scan.tcl flow/lib/partition.tcl
 FLOW_CTS        := $(FLOW_COMMON) flow/lib/stage_cts.tcl flow/lib/partition.tcl
 FLOW_ROUTE      := $(FLOW_COMMON) flow/lib/stage_route.tcl flow/lib/partition.tcl
+FLOW_ECO        := $(FLOW_COMMON) flow/lib/stage_eco.tcl flow/lib/partition.tcl
 FLOW_FINISH     := $(FLOW_COMMON) flow/lib/stage_finish.tcl flow/lib/partition.tcl
 FLOW_ABSTRACT   := $(FLOW_COMMON) flow/lib/stage_abstract.tcl flow/lib/partition.tcl
 
@@ -179,7 +178,7 @@ $$($(1)_DIR)/$(1).cts.odb: $$($(1)_DIR)/cts.stamp
 
 # Global route, repair on global routes, antennas and detailed route
 $$($(1)_DIR)/route.stamp: $$($(1)_DIR)/$(1).cts.odb flow-force
-	$$(call content_stamp,$$@,$$< $$(FLOW_ROUTE) flow/$(1)/setup.tcl flow/$(1)/clock.tcl $$(wildcard flow/$(1)/route.tcl) \
+	$$(call content_stamp,$$@,$$< $$(FLOW_ROUTE) flow/$(1)/setup.tcl flow/$(1)/clock.tcl $$(wildcard flow/$(1)/route.tcl flow/$(1)/route_repair.tcl) \
 	  constraints/$(1).func.sdc $$($(1)_SDC) $(if $(filter rce_top,$(1)),$$(TOP_BLOCK_VIEWS)),$$(layout_version))
 
 $$($(1)_DIR)/$(1).routed.odb: $$($(1)_DIR)/route.stamp
@@ -187,9 +186,20 @@ $$($(1)_DIR)/$(1).routed.odb: $$($(1)_DIR)/route.stamp
 	$$(call run_stage,$$($(1)_DIR)/logs/route.log,FLOW_LEVEL=$(1) FLOW_BUILD=$$($(1)_DIR) FLOW_THREADS=$$(FLOW_THREADS) $$(call layout,flow/lib/stage_route.tcl))
 	@grep -E "GRT-9010|GRT-9011|DRT-9910" $$($(1)_DIR)/logs/route.log | tail -n 3 || true
 
+# Timing repair on the extracted routes, and detailed route of what it
+# changed
+$$($(1)_DIR)/eco.stamp: $$($(1)_DIR)/$(1).routed.odb flow-force
+	$$(call content_stamp,$$@,$$< $$(FLOW_ECO) flow/$(1)/setup.tcl flow/$(1)/clock.tcl \
+	  constraints/$(1).func.sdc $$($(1)_SDC) $(if $(filter rce_top,$(1)),$$(TOP_BLOCK_VIEWS)),$$(layout_version))
+
+$$($(1)_DIR)/$(1).eco.odb: $$($(1)_DIR)/eco.stamp
+	@rm -f $$@
+	$$(call run_stage,$$($(1)_DIR)/logs/eco.log,FLOW_LEVEL=$(1) FLOW_BUILD=$$($(1)_DIR) FLOW_THREADS=$$(FLOW_THREADS) $$(call layout,flow/lib/stage_eco.tcl))
+	@grep -E "^eco:" $$($(1)_DIR)/logs/eco.log || true
+
 # Fill, final database, DEF and netlist, parasitics of each corner and the
 # final report
-$$($(1)_DIR)/finish.stamp: $$($(1)_DIR)/$(1).routed.odb flow-force
+$$($(1)_DIR)/finish.stamp: $$($(1)_DIR)/$(1).eco.odb flow-force
 	$$(call content_stamp,$$@,$$< $$(FLOW_FINISH) flow/$(1)/setup.tcl \
 	  constraints/$(1).func.sdc $$($(1)_SDC) $(if $(filter rce_top,$(1)),$$(TOP_BLOCK_VIEWS)),$$(layout_version) $$(FLOW_CORNERS))
 
@@ -279,13 +289,14 @@ check-floorplan-$(1): $$($(1)_DIR)/$(1).placed.odb
 
 .PHONY: synth-$(1) floorplan-$(1) place-$(1) abstract-$(1) picture-$(1) check-floorplan-$(1) \
         netlist-$(1) equivalence-$(1) equivalence-fault-$(1) congestion-$(1) \
-        cts-$(1) route-$(1) finish-$(1) gds-$(1)
+        cts-$(1) route-$(1) eco-$(1) finish-$(1) gds-$(1)
 congestion-$(1): $$($(1)_DIR)/reports/groute_congestion.rpt
 synth-$(1): $$($(1)_DIR)/$(1).synth.v
 floorplan-$(1): $$($(1)_DIR)/$(1).floorplan.odb
 place-$(1): $$($(1)_DIR)/$(1).placed.odb
 cts-$(1): $$($(1)_DIR)/$(1).cts.odb
 route-$(1): $$($(1)_DIR)/$(1).routed.odb
+eco-$(1): $$($(1)_DIR)/$(1).eco.odb
 finish-$(1): $$($(1)_DIR)/$(1).final.odb
 gds-$(1): $$($(1)_DIR)/$(1).gds
 abstract-$(1): $$($(1)_DIR)/$(1).lef

@@ -62,21 +62,39 @@ proc swap_scan_flops {{clocks {}}} {
 }
 
 # Flops in serpentine order over horizontal bands of 10 um, falling-edge
-# flops first, so that a chain never passes a bit twice in one cycle
+# flops first, so that a chain never passes a bit twice in one cycle. The
+# flops behind one clock gate stay together, in gates taken from west to
+# east. Neighbours behind different gates see their clocks up to 60 ps
+# apart, and a chain that alternated between them (the queue entries stand
+# interleaved bit by bit) needed about 45,000 hold buffers (R17).
 proc serpentine {flops} {
   set dbu  [[ord::get_db_tech] getDbUnitsPerMicron]
   set band [expr {10 * $dbu}]
+  set sum_x [dict create]
+  set count [dict create]
+  foreach inst $flops {
+    set net [[$inst findITerm CLK] getNet]
+    set clock [expr {$net eq "NULL" ? "" : [$net getName]}]
+    lassign [$inst getLocation] x y
+    dict incr count $clock
+    dict set sum_x $clock [expr {[dict exists $sum_x $clock] ? [dict get $sum_x $clock] + $x : $x}]
+  }
   set keyed {}
   foreach inst $flops {
+    set net [[$inst findITerm CLK] getNet]
+    set clock [expr {$net eq "NULL" ? "" : [$net getName]}]
+    set group [expr {[dict get $sum_x $clock] / [dict get $count $clock]}]
     lassign [$inst getLocation] x y
     set row  [expr {$y / $band}]
     set edge [expr {[string match SDFL* [[$inst getMaster] getName]] ? 0 : 1}]
-    lappend keyed [list $edge $row [expr {$row % 2 ? -$x : $x}] $inst]
+    lappend keyed [list $edge $group $clock $row [expr {$row % 2 ? -$x : $x}] $inst]
   }
-  set keyed [lsort -integer -index 2 $keyed]
+  set keyed [lsort -integer -index 4 $keyed]
+  set keyed [lsort -integer -index 3 $keyed]
+  set keyed [lsort -index 2 $keyed]
   set keyed [lsort -integer -index 1 $keyed]
   set keyed [lsort -integer -index 0 $keyed]
-  return [lmap item $keyed { lindex $item 3 }]
+  return [lmap item $keyed { lindex $item 5 }]
 }
 
 # One chain from scan_in[chain] through the flops, QN into SI, to
@@ -139,6 +157,18 @@ proc remove_tie_off {inst} {
 # chain index and clock port, each clock's scan flops form one chain.
 # Otherwise every scan flop goes into one of as many chains of equal length
 # as there are scan_in ports.
+# A chain must not end on a synchronizer's first stage, whose output is
+# then the scan output: such a flop moves ahead of the last other flop.
+proc away_from_end {flops} {
+  set last [expr {[llength $flops] - 1}]
+  for {set i $last} {$i > 0} {incr i -1} {
+    if {![string match {*stage1_q*} [[lindex $flops $i] getName]]} break
+  }
+  if {$i == $last || $i == 0} { return $flops }
+  set moved [lrange $flops $i+1 end]
+  return [concat [lrange $flops 0 $i-1] $moved [list [lindex $flops $i]]]
+}
+
 proc stitch_scan_chains {{chains {}}} {
   set block [ord::get_db_block]
   set flops {}
@@ -152,7 +182,7 @@ proc stitch_scan_chains {{chains {}}} {
       foreach flop $flops {
         if {[clock_port $flop] eq $clock} { lappend members $flop }
       }
-      stitch_chain $chain [serpentine $members]
+      stitch_chain $chain [away_from_end [serpentine $members]]
       puts "scan: chain $chain holds the [llength $members] scan flops of $clock"
     }
     return
@@ -166,7 +196,7 @@ proc stitch_scan_chains {{chains {}}} {
   for {set chain 0} {$chain < $count} {incr chain} {
     set first [expr {$chain * [llength $ordered] / $count}]
     set last  [expr {($chain + 1) * [llength $ordered] / $count - 1}]
-    stitch_chain $chain [lrange $ordered $first $last]
+    stitch_chain $chain [away_from_end [lrange $ordered $first $last]]
   }
   puts "scan: [llength $ordered] scan flops in $count chains"
 }

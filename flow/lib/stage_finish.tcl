@@ -6,7 +6,7 @@ set level    $::env(FLOW_LEVEL)
 set corners  {slow fast typical}
 set mode     func
 set build    $::env(FLOW_BUILD)
-set database $build/$level.routed.odb
+set database $build/$level.eco.odb
 set ::clock_tree_built 1
 source flow/lib/open_level.tcl
 

@@ -41,6 +41,9 @@ global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $route_setup_margin
 repair_timing -hold -hold_margin $route_hold_margin
+if {[file exists flow/$level/route_repair.tcl]} {
+  source flow/$level/route_repair.tcl
+}
 detailed_placement
 check_placement
 global_connect
@@ -74,5 +77,38 @@ write_db $build/$level.groute.odb
 # ----------------------------------------------------------------------------
 detailed_route -output_drc $report/route_drc.rpt -droute_end_iter 64 -verbose 1 \
   -bottom_routing_layer $min_routing_layer -top_routing_layer $max_routing_layer
+
+# Where the router stops with violations left in a crowded corner, a further
+# call goes on from its wires and clears most of them (R16).
+proc route_violations {file} {
+  set count 0
+  set handle [open $file]
+  foreach line [split [read $handle] "\n"] {
+    if {[string match "violation type:*" $line]} { incr count }
+  }
+  close $handle
+  return $count
+}
+for {set round 1} {$round <= 3 && [route_violations $report/route_drc.rpt] > 0} {incr round} {
+  puts "detailed route, further call $round: [route_violations $report/route_drc.rpt] violations left"
+  detailed_route -output_drc $report/route_drc.rpt -droute_end_iter 64 -verbose 1 \
+    -bottom_routing_layer $min_routing_layer -top_routing_layer $max_routing_layer
+}
+
+# The last knots: the router mends its markers, and calls with new seeds
+# let wires leave the tracks where the pins crowd.
+set left [route_violations $report/route_drc.rpt]
+if {$left > 0} {
+  set left [finish_route]
+}
+foreach seed {5 7 9 11} {
+  if {$left == 0} break
+  puts "detailed route, seed $seed: $left violations left"
+  detailed_route -output_drc $report/route_drc.rpt -droute_end_iter 64 -verbose 1 \
+    -or_seed $seed -spread_off_track \
+    -bottom_routing_layer $min_routing_layer -top_routing_layer $max_routing_layer
+  set left [finish_route]
+}
+puts "detailed route: $left violations left"
 
 write_db $build/$level.routed.odb

@@ -1,0 +1,49 @@
+# ============================================================================
+# stage_eco.tcl        Timing repair on the routed level's extracted wires
+# ============================================================================
+
+set level    $::env(FLOW_LEVEL)
+set corners  {slow fast}
+set mode     func
+set build    $::env(FLOW_BUILD)
+set database $build/$level.routed.odb
+set ::clock_tree_built 1
+source flow/lib/open_level.tcl
+source flow/$level/clock.tcl
+
+set block  [ord::get_db_block]
+set report $build/reports
+file mkdir $report
+set_routing_layers -signal $min_routing_layer-$max_routing_layer \
+  -clock $clock_wire_layer-$max_routing_layer
+set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer 0.3
+
+# ----------------------------------------------------------------------------
+# Extracted wires
+# ----------------------------------------------------------------------------
+# Global-route estimates read the long park-write and select nets of the
+# sequencer 150 ps short of what extraction gives (R17), so repair runs
+# once more on the extracted routes. The figures before it are kept.
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $build/$level.eco_before.spef
+foreach view_corner $corners {
+  read_spef -corner $view_corner $build/$level.eco_before.spef
+}
+
+file delete $report/eco_before.txt
+foreach view_corner $corners {
+  report_check_types -max_delay -min_delay -max_slew -max_capacitance \
+    -scenes $view_corner -digits 1 >> $report/eco_before.txt
+}
+report_tns -digits 1 >> $report/eco_before.txt
+
+# ----------------------------------------------------------------------------
+# Repair on extracted wires
+# ----------------------------------------------------------------------------
+# Rounds of repair, routing and extraction, each undone if it loses
+repair_routed_timing -rounds 3 -hold_margin 5 \
+  -extract_args [list -ext_model_file $platform_dir/rcx_patterns.rules] \
+  -route_args [list -bottom_routing_layer $min_routing_layer -top_routing_layer $max_routing_layer]
+
+detailed_route -check_only -output_drc $report/eco_drc.rpt
+write_db $build/$level.eco.odb
