@@ -16,7 +16,7 @@ SIGNOFF     ?= signoff
 SIGNOFF_OUT ?= build/signoff-ci
 SIGNOFF_J   ?= 8
 
-.PHONY: all ci flow-results flat-timing flow-finish bench unit model-test signoff-quick $(addprefix signoff-quick-,$(LEVELS)) signoff-early flow-slack help
+.PHONY: all ci signoff flow-results flat-timing flow-finish bench unit model-test signoff-quick $(addprefix signoff-quick-,$(LEVELS)) signoff-early flow-slack help
 
 all: place
 
@@ -77,9 +77,24 @@ flat-timing:
 # Every level to GDS as far as it goes: a level whose routing is listed as
 # open in the pending list lets the others go on.
 flow-finish:
-	$(MAKE) gds-rce_slice
-	scripts/run_or_listed.sh signoff/pending rce_sequencer_route $(MAKE) gds-rce_sequencer
+	$(MAKE) gds-rce_slice gds-rce_sequencer
 	scripts/run_or_listed.sh signoff/pending rce_top_route $(MAKE) gds-rce_top
+
+# ----------------------------------------------------------------------------
+# Whole sign-off
+# ----------------------------------------------------------------------------
+# Every level to GDS, the sign-off command on each level in turn, the
+# partitions first because the top reads their views, then the own checks.
+# Each level's report stays in build/signoff/LEVEL.
+signoff:
+	$(MAKE) gds abstract
+	@status=0; \
+	for level in $(LEVELS); do \
+	  $(SIGNOFF) run signoff/$$level.toml -j $(SIGNOFF_J) > build/signoff-$$level.log 2>&1 || status=1; \
+	  tail -n 1 build/signoff-$$level.log; \
+	done; \
+	$(MAKE) -k flow-results flat-timing equivalence latency reset-check netlist scan-shift x-reset || status=1; \
+	exit $$status
 
 # ----------------------------------------------------------------------------
 # Continuous integration

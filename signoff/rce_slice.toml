@@ -73,3 +73,16 @@ reason = "scan flops are swapped in after the floorplan and stitched after place
 # ----------------------------------------------------------------------------
 [power]
 macro_mw.fakeregfile_128x64 = 1.2
+
+# ----------------------------------------------------------------------------
+# Unread inputs
+# ----------------------------------------------------------------------------
+[[allow]]
+what   = "unread_input"
+names  = ["h_desc[18]", "h_desc[19]", "h_desc[20]", "h_desc[21]", "h_desc[22]", "h_desc[23]", "h_desc[24]", "h_desc[25]", "h_desc[26]", "h_desc[27]", "h_desc[28]", "h_desc[29]", "h_desc[30]", "h_desc[31]", "h_desc[32]", "h_desc[33]", "h_desc[34]", "h_desc[35]", "h_desc[36]", "h_desc[37]", "h_desc[38]", "h_desc[39]", "h_desc[40]", "h_desc[41]", "h_desc[42]", "h_desc[43]", "h_desc[44]", "h_desc[45]", "h_desc[46]", "h_desc[47]", "h_desc[48]", "h_desc[49]", "h_desc[50]", "h_desc[51]", "h_desc[52]", "h_desc[53]", "h_desc[54]", "h_desc[55]", "h_desc[56]", "h_desc[57]", "h_desc[58]", "h_desc[59]", "h_desc[60]", "h_desc[61]", "h_desc[62]", "h_desc[63]"]
+reason = "descriptor bits 63 to 18 are reserved and ignored (interface, descriptor layout)"
+
+[[allow]]
+what   = "unread_input"
+names  = ["test_mode"]
+reason = "the slice has no test-only logic; its clock gates take scan_en as their test enable"
