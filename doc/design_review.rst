@@ -199,14 +199,16 @@ the sign-off command's bench group from commit ``810a2b2``. Model runs are
        backpressure passes.
      - none
    * - DR-7
-     - The slice routes with no router violation and meets setup and
-       hold at SS and FF (runs R11, R13).
-     - The sequencer's global route overflows at its RAM row (run R12),
-       so it is not routed.
+     - The slice and the sequencer route with no router violation (run
+       R17). The sequencer's global route went from 64% of the partition
+       over detailed capacity to 29% after the RAM groups, interleaved
+       bundles and the outline (runs R15, R17).
+     - The sequencer misses setup at SS by 146.9 ps on extracted routes.
    * - DR-8
-     - First synthesis counts in run R01. The outline follows the
-       synthesized area.
-     - The sequencer exceeds the partition's cell limit.
+     - First synthesis counts in run R01. The outline at freeze follows
+       the measured areas (specification, section on the strip). The
+       sequencer's 110,750 cells pass the size check.
+     - none
    * - DR-9
      - Bench run sensor gives 2 edges from alarm to pin.
      - The maximum delay is not yet timed at SS on a routed layout.
@@ -217,7 +219,7 @@ the sign-off command's bench group from commit ``810a2b2``. Model runs are
    * - DR-11
      - The budgets were rederived for the sequencer's inputs (run R13).
        The flat timing script (``make flat-timing``) is written.
-     - Flat timing needs every level routed, and the sequencer is not.
+     - Flat timing needs the top routed, and it is not (run R17).
    * - R2-1
      - Bench run errors passes (broken final packet, issued and parked).
      - none

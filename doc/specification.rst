@@ -442,8 +442,12 @@ joined in series from west to east (slice 0, slice 1, sequencer, slice 2,
 slice 3), and the end is gated with ``test_mode`` at the west end because it
 crosses the whole strip. The top's own ``pclk`` and ``sns_clk`` flip-flops
 form chains 8 and 9. Chains are stitched by location after a first global
-placement, and every clock gate of a partition takes its test enable from
-``scan_en``.
+placement, with the flip-flops behind one clock gate kept together, and
+every clock gate of a partition takes its test enable from ``scan_en``.
+Chains that stepped between clock gates at almost every link needed about
+45,000 hold buffers in the sequencer, against 7,700 now (run R17). With
+that order the sequencer holds 33,115 scan flip-flops (4,139 or 4,140 to a
+chain) and the slice 9,895.
 
 The chains traced from the placed netlists of commit ``9ae42c7`` are given
 in the following table. Lengths are in flip-flops. A chain's parity is 1

@@ -33,4 +33,10 @@ R12  rce_sequencer   global route    -682       see rec.   -20.5      67.7% >100
 R13  rce_sequencer   clock tree      -45.7      see rec.   -5.9                    n/a                  r08_budgets_and_top
 R13  rce_slice       routed, GDS     +2.4       0          +1.0                    0          7,400     r08_budgets_and_top
 R14  rce_top         clock tree      +16.9      see rec.   -19.0      0.8% >100    n/a                  r08_budgets_and_top
+R15  rce_sequencer   global route    +3.0       see rec.   n/a        21.6% >100   n/a        22,476    r09_sequencer_floorplan
+R15  rce_slice       routed, GDS     +4.3       0          +6.0                    0          7,447     r09_sequencer_floorplan
+R16  rce_slice       routed, GDS     +3.3       0          +3.9                    0          7,467     r10_routing
+R16  rce_sequencer   routed          -6.5 CTS   see rec.   see rec.   33% >100     7                    r10_routing
+R17  rce_slice       routed, GDS     -0.1       -0.0001    +9.9                    0          7,185     r10_routing
+R17  rce_sequencer   routed, GDS     -146.9     -90.0      +3.5       29% >100     0          24,180    r10_routing
 ===  ==============  ==============  =========  =========  =========  ===========  =========  ========  ======================
