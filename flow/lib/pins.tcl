@@ -238,10 +238,16 @@ if {$level eq "rce_slice"} {
   place_bundles east inner_ $ranges $bundle_order
   place_bundles west outer_ $ranges {beat drain cmd}
 
-  # Handler port under the port station, in the middle half of the south edge
+  # Handler port under the port station, spread evenly over the middle half
+  # of the south edge. On every M5 track (a whole-number step of one), the
+  # top's wires to them jogged on M6 into their neighbours (R17).
   set handler_ports [concat h_valid h_ready [port_bits h_data] [port_bits h_desc]]
-  place_on_slots $handler_ports \
-    [spread_slots M5 south [expr {$die_width / 4}] [expr {3 * $die_width / 4}] [llength $handler_ports]] south
+  set handler_slots [edge_slots M5 south [expr {$die_width / 4}] [expr {3 * $die_width / 4}]]
+  set handler_picked {}
+  for {set i 0} {$i < [llength $handler_ports]} {incr i} {
+    lappend handler_picked [list M5 [lindex $handler_slots [expr {$i * [llength $handler_slots] / [llength $handler_ports]}]]]
+  }
+  place_on_slots $handler_ports $handler_picked south
 
   # clk at the middle of the north edge, where the top's trunk has its tap
   set control_ports [concat clk rst_n port_open scan_en test_mode [port_bits scan_in] [port_bits scan_out]]
