@@ -2,9 +2,9 @@
 .. r10_routing.rst      Partitions routed, top on the freeze outline
 .. ===========================================================================
 
-=============================================
-Partitions Routed, Top Outline (R16, R17)
-=============================================
+==================================================
+Partitions Routed, Top Outline (R16, R17, R18)
+==================================================
 
 The slice was taken to GDS again at 105.408 um. It routed with no router
 violation, setup +3.3 ps and hold +14.6 ps at SS, setup +74.6 ps and hold
@@ -106,3 +106,21 @@ Overflow (tracks)                      5,300            121
 Share of the die over 100%             0.2%             0.0%
 Setup / hold after the tree (SS)       +11.4 / -27.2    +6.4 / -8.4
 =====================================  ===============  ===============
+
+With both partitions routed, the top was taken through detailed routing
+on their views from the routed databases (run R17). The router left 10,974
+violations, nearly all on M6 and V6 just inside the slices' south edges,
+where neighbouring handler nets jogged into each other. The slice's 578
+handler pins stood on every M5 track of the west half of their range,
+because the pin script stepped through the free tracks in whole steps. They
+are now spread evenly over the middle half of the south edge (run R18).
+The slice then routed with setup +7.7 ps and hold +7.8 ps at SS, and
++78.3 ps and +4.4 ps at FF, with no router violation.
+
+The top's router still left 3,965 violations, mostly shorts on M6 against
+the partitions' obstructions where the handler and result bundles enter
+the blocks. The router named fixed shapes at the pins as the cause. The
+likeliest are the supply via stacks from the channels' M2 rails up to the
+M7 straps, which block M3 to M6 on the straight path of some bundle bits
+and force them to jog. That was not tried, so the top has no GDS, and
+flat timing was not run.

@@ -39,4 +39,6 @@ R16  rce_slice       routed, GDS     +3.3       0          +3.9                 
 R16  rce_sequencer   routed          -6.5 CTS   see rec.   see rec.   33% >100     7                    r10_routing
 R17  rce_slice       routed, GDS     -0.1       -0.0001    +9.9                    0          7,185     r10_routing
 R17  rce_sequencer   routed, GDS     -146.9     -90.0      +3.5       29% >100     0          24,180    r10_routing
+R18  rce_slice       routed, GDS     +7.7       0          +4.4                    0          7,195     r10_routing
+R18  rce_top         routed          n/a        n/a        n/a        0            3,965                r10_routing
 ===  ==============  ==============  =========  =========  =========  ===========  =========  ========  ======================
