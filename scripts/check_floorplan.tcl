@@ -156,7 +156,7 @@ switch $level {
     expect_orients $park_master {MY R0 MY R0 MY R0 MY R0}
     expect_orients $bitmap_master {MY}
     expect_orients $tags_master {R0}
-    expect_flush $park_master south
+    expect_flush $park_master north
     expect_flush $bitmap_master north
     expect_flush $tags_master north
   }
@@ -302,7 +302,7 @@ proc next_flops {net} {
     set master [[$inst getMaster] getName]
     if {[string match SDF* $master] && [[$iterm getMTerm] getName] eq "SI"} {
       lappend found $inst
-    } elseif {[regexp {^(BUF|INV|HB)} $master]} {
+    } elseif {[regexp {^(BUF|INV|HB|CKINV)} $master]} {
       foreach out [$inst getITerms] {
         if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
           set found [concat $found [next_flops [$out getNet]]]
@@ -321,7 +321,7 @@ proc reaches_port {net port} {
   foreach iterm [$net getITerms] {
     if {![$iterm isInputSignal]} continue
     set inst [$iterm getInst]
-    if {![regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} continue
+    if {![regexp {^(BUF|INV|HB|CKINV)} [[$inst getMaster] getName]]} continue
     foreach out [$inst getITerms] {
       if {[$out isOutputSignal] && [$out getNet] ne "NULL" && [reaches_port [$out getNet] $port]} { return 1 }
     }
