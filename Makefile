@@ -15,8 +15,11 @@ include tests/dft.mk
 SIGNOFF     ?= signoff
 SIGNOFF_OUT ?= build/signoff-ci
 SIGNOFF_J   ?= 8
+# Extra options of the whole run, such as --record after a change that moves
+# the main figures
+SIGNOFF_FLAGS ?=
 
-.PHONY: all ci signoff flow-results flat-timing flow-finish bench unit model-test signoff-quick $(addprefix signoff-quick-,$(LEVELS)) signoff-early flow-slack help
+.PHONY: all ci ci-signoff ci-flow signoff flow-results flat-timing flow-finish bench unit model-test signoff-quick $(addprefix signoff-quick-,$(LEVELS)) signoff-early flow-slack help
 
 all: place
 
@@ -39,7 +42,7 @@ model-test:
 # ----------------------------------------------------------------------------
 # Quick groups of every level, each into a folder of its own. The three
 # levels build the same bench, so they run side by side.
-SIGNOFF_QUICK ?= lock,design,bench,mutants
+SIGNOFF_QUICK ?= lock,design,bench,mutants,coverage
 
 signoff-quick: $(addprefix signoff-quick-,$(LEVELS))
 
@@ -53,7 +56,7 @@ $(addprefix signoff-quick-,$(LEVELS)): signoff-quick-%:
 signoff-early: place
 	@for level in $(LEVELS); do \
 	  $(SIGNOFF) run signoff/$$level.toml --early build/$$level/$$level.placed.def \
-	    -j $(SIGNOFF_J) || exit 1; \
+	    -j $(SIGNOFF_J) --out $(SIGNOFF_OUT)/$$level.early || exit 1; \
 	done
 
 # ----------------------------------------------------------------------------
@@ -90,7 +93,7 @@ signoff:
 	$(MAKE) gds abstract
 	@status=0; \
 	for level in $(LEVELS); do \
-	  $(SIGNOFF) run signoff/$$level.toml -j $(SIGNOFF_J) > build/signoff-$$level.log 2>&1 || status=1; \
+	  $(SIGNOFF) run signoff/$$level.toml -j $(SIGNOFF_J) $(SIGNOFF_FLAGS) > build/signoff-$$level.log 2>&1 || status=1; \
 	  tail -n 1 build/signoff-$$level.log; \
 	done; \
 	$(MAKE) -k flow-results flat-timing equivalence latency reset-check netlist scan-shift x-reset || status=1; \
@@ -103,13 +106,19 @@ signoff:
 flow-slack: place
 	scripts/check_flow_slack.sh signoff/pending $(LEVELS)
 
-# The sign-off groups of the three levels run side by side, then the flow
-# and the own checks one after another.
+# The RTL groups of the three levels (bench, mutants and line and branch
+# coverage) run side by side on 9 threads, and beside them the flow and the
+# own checks, one after another, on 6.
 ci: model-test
 	@mkdir -p $(SIGNOFF_OUT)
-	$(MAKE) -j 3 signoff-quick SIGNOFF_J=4
-	$(MAKE) place check-floorplan flow-slack signoff-early
-	$(MAKE) flow-finish
+	$(MAKE) -j 2 ci-signoff ci-flow
+
+ci-signoff:
+	$(MAKE) -j 3 signoff-quick SIGNOFF_J=3
+
+ci-flow:
+	$(MAKE) place check-floorplan flow-slack signoff-early FLOW_THREADS=6 SIGNOFF_J=2
+	$(MAKE) flow-finish FLOW_THREADS=6
 	$(MAKE) flow-results equivalence latency reset-check netlist scan-shift x-reset
 
 help:
