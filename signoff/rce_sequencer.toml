@@ -68,6 +68,19 @@ name  = "fakeregfile_64x64"
 model = ["models/fakeregfile_64x64.sv"]
 
 # ----------------------------------------------------------------------------
+# Inputs that the sequencer does not read
+# ----------------------------------------------------------------------------
+[[allow]]
+what   = "unread_input"
+names  = ["cfg_wdata[7]", "cfg_wdata[8]", "cfg_wdata[9]", "cfg_wdata[10]", "cfg_wdata[11]", "cfg_wdata[12]", "cfg_wdata[13]", "cfg_wdata[14]", "cfg_wdata[15]", "cfg_wdata[16]", "cfg_wdata[17]", "cfg_wdata[18]", "cfg_wdata[19]", "cfg_wdata[20]", "cfg_wdata[21]", "cfg_wdata[22]", "cfg_wdata[23]", "cfg_wdata[24]", "cfg_wdata[25]", "cfg_wdata[26]", "cfg_wdata[27]", "cfg_wdata[28]", "cfg_wdata[29]", "cfg_wdata[30]", "cfg_wdata[31]"]
+reason = "of the core-domain registers only ERR_FLAGS takes written data, its seven flags in bits 6 to 0; ERR_COUNT clears on any write and OP_COMMAND is decoded in the APB block (interface, register map)"
+
+[[allow]]
+what   = "unread_input"
+names  = ["test_mode"]
+reason = "the sequencer has no test-only logic; its clock gates take scan_en as their test enable"
+
+# ----------------------------------------------------------------------------
 # Scan
 # ----------------------------------------------------------------------------
 [[inserted]]
