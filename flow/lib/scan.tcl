@@ -50,8 +50,13 @@ proc swap_scan_flops {{clocks {}}} {
         dict set nets [[$iterm getMTerm] getName] [$iterm getNet]
       }
     }
+    # The twin takes the flop's place in a placement group, if any
+    set group [$inst getGroup]
     odb::dbInst_destroy $inst
     set flop [odb::dbInst_create $block $twin $name]
+    if {$group ne "NULL"} {
+      $group addInst $flop
+    }
     dict for {pin net} $nets {
       [$flop findITerm $pin] connect $net
     }
