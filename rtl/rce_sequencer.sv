@@ -423,9 +423,7 @@ module rce_sequencer
   );
 
   // Park decisions and park writes, one each per cycle, round robin. A
-  // replay read takes the payload RAM first: no park write is granted in a
-  // cycle in which the replay has a beat ready.
-  logic replay_payload_want;
+  // replay read takes the payload RAM first.
   logic replay_payload_read;
 
   rce_round_robin #(.COUNT(PORTS)) u_park_arbiter (
@@ -440,7 +438,7 @@ module rce_sequencer
     .clk     (clk),
     .rst_n   (reset_n),
     .request (park_write_request),
-    .enable  ({PORTS{!replay_payload_want}}),
+    .enable  ({PORTS{!replay_payload_read}}),
     .grant   (park_write_grant)
   );
 
@@ -487,37 +485,12 @@ module rce_sequencer
   assign header_data = {28'd0, header_port_q, context_fp[header_port_q], context_lines[header_port_q],
                         context_rank[header_port_q], context_op[header_port_q]};
 
-  // The payload is written in the cycle after the park write grant, from
-  // registers, so that the path from the port queues to the RAMs at the
-  // partition's north corners has a cycle of its own. The replay offers no
-  // beat in that cycle. A parked entry is first read three cycles after its
-  // last write grant (candidate, header read, first beat), so the delay is
-  // not seen.
-  logic                park_write_q;
-  logic [7:0]          park_write_addr_q;
-  logic [DATA_W-1:0]   park_write_data_q;
-
-  always_ff @(posedge clk) begin
-    if (!reset_n) begin
-      park_write_q <= 1'b0;
-    end else begin
-      park_write_q <= park_write;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (park_write) begin
-      park_write_addr_q <= park_write_addr[park_write_port];
-      park_write_data_q <= head_beat[park_write_port][DATA_W-1:0];
-    end
-  end
-
   rce_park_ram u_park_ram (
     .clk                (clk),
-    .payload_enable     (replay_payload_read || park_write_q),
-    .payload_write      (park_write_q),
-    .payload_addr       (park_write_q ? park_write_addr_q : replay_payload_addr),
-    .payload_write_data (park_write_data_q),
+    .payload_enable     (replay_payload_read || park_write),
+    .payload_write      (!replay_payload_read),
+    .payload_addr       (replay_payload_read ? replay_payload_addr : park_write_addr[park_write_port]),
+    .payload_write_data (head_beat[park_write_port][DATA_W-1:0]),
     .payload_read_data  (park_read_data),
     .header_enable      (replay_start || header_write_q),
     .header_write       (header_write_q),
@@ -898,8 +871,6 @@ module rce_sequencer
     .header_read         (replay_start),
     .header_addr         (replay_header_addr),
     .header_data         (header_read_data),
-    .payload_busy        (park_write_q),
-    .payload_want        (replay_payload_want),
     .payload_read        (replay_payload_read),
     .payload_addr        (replay_payload_addr),
     .issue_request       (replay_issue_request),
@@ -1156,11 +1127,6 @@ module rce_sequencer
         out_valid[s] && seen_valid_q[s][d] |-> seen_addr_q[s][d] != out_cmd[s][CMD_ADDR_LO +: ADDR_W]);
     end
   end
-
-  // The payload RAM serves one access a cycle: a delayed park write never
-  // meets a replay read
-  assert_payload_port : assert property (@(posedge clk) disable iff (reset_n !== 1'b1)
-    !(park_write_q && replay_payload_read));
 
   // One clear per rank and cycle
   for (genvar a = 0; a < CLEARS; a++) begin : g_clear_a

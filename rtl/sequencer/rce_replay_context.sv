@@ -33,8 +33,6 @@ module rce_replay_context
   output logic                          header_read,
   output logic [4:0]                    header_addr,
   input  logic [45:0]                   header_data,
-  input  logic                          payload_busy,
-  output logic                          payload_want,
   output logic                          payload_read,
   output logic [7:0]                    payload_addr,
 
@@ -187,16 +185,8 @@ module rce_replay_context
   logic last_line;
   logic finish;
 
-  logic offer;
-
-  // A beat is offered whenever the run has one ready, but not in a cycle in
-  // which the payload RAM takes a park write that was granted the cycle
-  // before; no park write is granted in a cycle in which a beat is ready, so
-  // a beat waits at most one cycle.
   assign last_line     = line_q == lines_q;
-  assign offer         = state_q == REPLAY_RUN && !cut && (!last_line || row_have);
-  assign issue_request = offer && !payload_busy;
-  assign payload_want  = offer;
+  assign issue_request = state_q == REPLAY_RUN && !cut && (!last_line || row_have);
   assign issue_slice   = op_q[1:0] + line_q[1:0];
   assign issue_addr    = {op_q, line_q[2]};
 
