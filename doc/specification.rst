@@ -148,18 +148,10 @@ stored in eight 256x64 single-port RAMs, one 512-bit word per beat at
 address ``8 x entry + line``, and the header of each packet (operation,
 rank, data type, line count and source port) in the 32x46 single-port RAM,
 which a replay reads first. The RAMs take one park write or one replay read
-per cycle, and a replay wins: no park write is granted in a cycle in which
-the replay has a beat ready. A granted beat is held in a 512-bit register
-and written in the next cycle, so that the path from the port queues to the
-RAMs at the partition's north corners has a cycle of its own; the replay
-offers no beat in that cycle, so a beat waits at most one cycle. The header
-is likewise written in the cycle after the park decision, and a replay does
-not start in that cycle. A replay starts when a clear moves the
+per cycle, and a replay wins. A replay starts when a clear moves the
 expected rank to the rank of a complete entry, or when an entry completes
 whose rank is already expected, so a replay never reads a beat that has not
-been written: its first payload read comes at least three cycles after the
-last beat's write grant (candidate, header read, first beat), two after the
-delayed write. A packet that breaks while it is parked frees its entry and
+been written. A packet that breaks while it is parked frees its entry and
 is never replayed.
 
 3.5 Crossbar

@@ -70,37 +70,6 @@ foreach {west east} $park_rams x $pair_x {
   create_blockage -soft -region [list [expr {$east_x - $keepout}] $ram_y $east_x $die_height]
 }
 
-# The park write data register (bits 64r to 64r+63 for RAM r) stands under
-# the mouth of its pair's pin channel, so that the register reaches the RAMs
-# in a short hop and the path from the port queues has the cycle to itself.
-# Left to the placer, the register spread over the middle of the partition
-# and global routing failed there (R19 trial, 10 edges short of tracks).
-set block [ord::get_db_block]
-set dbu   [[ord::get_db_tech] getDbUnitsPerMicron]
-set data_regions {}
-foreach {west east} $park_rams x $pair_x {
-  set west_x [expr {round($x / $site_width) * $site_width}]
-  set east_x [expr {round(($x + $ram_width + $ram_channel) / $site_width) * $site_width}]
-  set region [odb::dbRegion_create $block park_data_[llength $data_regions]]
-  $region setRegionType INCLUSIVE
-  odb::dbBox_create $region \
-    [expr {round(($west_x + $ram_width - $ram_channel / 2) * $dbu)}] \
-    [expr {round(($ram_y - $data_region_depth) * $dbu)}] \
-    [expr {round(($east_x + $ram_channel / 2) * $dbu)}] \
-    [expr {round(($ram_y - $macro_halo) * $dbu)}]
-  lappend data_regions [odb::dbGroup_create $region park_data_[llength $data_regions]]
-}
-set grouped 0
-foreach inst [$block getInsts] {
-  if {[regexp {^park_write_data_q\\?\[([0-9]+)\\?\]} [$inst getName] -> bit]} {
-    [lindex $data_regions [expr {$bit / 128}]] addInst $inst
-    incr grouped
-  }
-}
-if {$grouped != 8 * 64} {
-  error "expected 512 park write data flops, found $grouped"
-}
-
 # ----------------------------------------------------------------------------
 # Bitmap and tags
 # ----------------------------------------------------------------------------

@@ -18,7 +18,6 @@ set tags_master        fakeram_32x46
 set macro_halo         1.0
 set min_pin_channel    6.0
 set ram_pin_keepout    4.0
-set data_region_depth  10.8
 set ram_channel        10.8
 set ram_back_gap       2.16
 set middle_gap         60.0
