@@ -70,12 +70,12 @@ flow-results:
 # SS and FF in mode func
 flat-timing:
 	@mkdir -p build/flat
-	@for corner in slow fast; do \
+	@failed=0; for corner in slow fast; do \
 	  FLAT_CORNER=$$corner FLAT_BUILD=build FLAT_REPORT=build/flat/$$corner.rpt \
 	    $(call layout,scripts/flat_timing.tcl) > build/flat/$$corner.log 2>&1; \
 	  status=$$?; grep -E "^(FAIL|flat timing)" build/flat/$$corner.log; \
-	  [ $$status -eq 0 ] || { echo "flat timing $$corner failed, see build/flat/$$corner.log"; exit 1; }; \
-	done
+	  [ $$status -eq 0 ] || { echo "flat timing $$corner failed, see build/flat/$$corner.log"; failed=1; }; \
+	done; exit $$failed
 
 # Every level to GDS as far as it goes: a level whose routing is listed as
 # open in the pending list lets the others go on.

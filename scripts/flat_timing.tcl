@@ -53,13 +53,42 @@ puts $out "corner $corner"
 close $out
 report_checks -path_delay max -group_path_count 10 -digits 1 >> $report
 report_checks -path_delay min -group_path_count 10 -digits 1 >> $report
+# The worst path into each partition through its edge pins, from the top's
+# ports or from a neighbouring partition, setup and hold
+set out [open $report a]
+foreach {instance master} $instances {
+  set edge {}
+  foreach pin [get_pins $instance/*] {
+    if {[get_property $pin direction] eq "input" && [get_property $pin name] ne "clk"} {
+      lappend edge $pin
+    }
+  }
+  # From anywhere (the top's ports among them), and from registers alone:
+  # those of the other partitions and of the top
+  foreach {kind from} [list any {} registers [list -from [all_registers -clock_pins]]] {
+    foreach check {max min} {
+      set path [lindex [find_timing_paths {*}$from -through $edge -path_delay $check -group_path_count 1] 0]
+      if {$path eq ""} {
+        puts "FAIL flat timing: no $check path into $instance from $kind"
+        exit 1
+      }
+      set line [format "interface %-8s from %-9s %s slack %.1f ps from %s" $instance $kind \
+        [dict get {max setup min hold} $check] [expr {[$path slack] * 1e12}] \
+        [get_full_name [[$path startpoint] pin]]]
+      puts $out $line
+      puts $line
+    }
+  }
+}
+close $out
+
 set setup [sta::worst_slack_cmd max]
 set hold  [sta::worst_slack_cmd min]
 set out [open $report a]
-puts $out [format "worst_setup_ps %.1f" [expr {$setup * 1.0}]]
-puts $out [format "worst_hold_ps %.1f" [expr {$hold * 1.0}]]
+puts $out [format "worst_setup_ps %.1f" [expr {$setup * 1e12}]]
+puts $out [format "worst_hold_ps %.1f" [expr {$hold * 1e12}]]
 close $out
-puts [format "flat timing %s: setup %.1f ps, hold %.1f ps" $corner $setup $hold]
+puts [format "flat timing %s: setup %.1f ps, hold %.1f ps" $corner [expr {$setup * 1e12}] [expr {$hold * 1e12}]]
 if {$setup < 0 || $hold < 0} {
   puts "FAIL flat timing $corner"
   exit 1
