@@ -30,7 +30,7 @@ rce_top_BOXES       := rce_slice rce_sequencer td_sensor
 # the picture shows its layout, the routed one where the level routes.
 rce_slice_EQ_NETLIST     := final
 rce_sequencer_EQ_NETLIST := final
-rce_top_EQ_NETLIST       := placed
+rce_top_EQ_NETLIST       := final
 
 # Database that a partition's views come from
 rce_slice_VIEW_SOURCE     := final

@@ -41,4 +41,8 @@ R17  rce_slice       routed, GDS     -0.1       -0.0001    +9.9                 
 R17  rce_sequencer   routed, GDS     -146.9     -90.0      +3.5       29% >100     0          24,180    r10_routing
 R18  rce_slice       routed, GDS     +7.7       0          +4.4                    0          7,195     r10_routing
 R18  rce_top         routed          n/a        n/a        n/a        0            3,965                r10_routing
+R19  rce_sequencer   global route    -67.2 CTS  see rec.   n/a        40.6% >100   1,545                r11_top_routed
+R19  rce_top         routed          see rec.   see rec.   see rec.   0            3,981, 4             r11_top_routed
+R20  rce_top         routed, GDS     -70.3      -0.142     -19.1      0            4          811       r11_top_routed
+R20  all             flat timing     -146.9     see rec.   -20.8      n/a          n/a                  r11_top_routed
 ===  ==============  ==============  =========  =========  =========  ===========  =========  ========  ======================
