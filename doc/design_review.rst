@@ -204,22 +204,31 @@ the sign-off command's bench group from commit ``810a2b2``. Model runs are
        over detailed capacity to 29% after the RAM groups, interleaved
        bundles and the outline (runs R15, R17).
      - The sequencer misses setup at SS by 146.9 ps on extracted routes.
+       A register on its park write path left 41% of it over routing
+       capacity (run R19) and was taken out.
    * - DR-8
      - First synthesis counts in run R01. The outline at freeze follows
        the measured areas (specification, section on the strip). The
        sequencer's 110,750 cells pass the size check.
      - none
    * - DR-9
-     - Bench run sensor gives 2 edges from alarm to pin.
-     - The maximum delay is not yet timed at SS on a routed layout.
+     - Bench run sensor gives 2 edges from alarm to pin. On the routed top
+       (run R20) the raw alarm's 800 ps maximum delay to the first
+       synchronizer flop is met at SS with 433.2 ps to spare.
+     - none
    * - DR-10
      - ``make latency``: 11 edges at 16 lanes and 12 at 8, turnaround 3
        and 4 cycles.
      - none
    * - DR-11
      - The budgets were rederived for the sequencer's inputs (run R13).
-       The flat timing script (``make flat-timing``) is written.
-     - Flat timing needs the top routed, and it is not (run R17).
+       Flat timing of the routed top with every partition's netlist and
+       parasitics (run R20): every path from one partition into another
+       meets setup at SS by 53.8 ps or more and hold at FF by 54.2 ps or
+       more.
+     - Paths from the top's ports miss: res_ready into the sequencer's
+       drain by 80.2 ps at SS, and the handler inputs into the slices'
+       first stage by 20.8 ps of hold at FF.
    * - R2-1
      - Bench run errors passes (broken final packet, issued and parked).
      - none

@@ -80,7 +80,13 @@ flat timing). Its hold misses are handler inputs into the slices' first
 stage. The route stage's hold repair put 319 buffers on them and took them
 back, because the worst setup, on res_ready, did not improve. A further
 pass that let hold take setup slack (R21) added only 6 buffers and changed
-nothing, so it is not kept.
+nothing, so it is not kept. A buffer on each of the 2,308 handler inputs,
+next to its pin, for the hold repair to pad, crowded the south channel:
+global route after repair was 258 gcell edges short, up to 157% under
+slice 3, and the stage stopped (trial, not kept).
+
+The raw alarm's 800 ps maximum delay from the sensor to the first
+synchronizer flop is met at SS with 433.2 ps to spare (R20).
 
 Flat timing (R20)
 =================
