@@ -116,10 +116,12 @@ ci: model-test
 ci-signoff:
 	$(MAKE) -j 3 signoff-quick SIGNOFF_J=3
 
+# The flow's steps run one after another (-j1), since some read what an
+# earlier one writes.
 ci-flow:
-	$(MAKE) place check-floorplan flow-slack signoff-early FLOW_THREADS=6 SIGNOFF_J=2
-	$(MAKE) flow-finish FLOW_THREADS=6
-	$(MAKE) flow-results equivalence latency reset-check netlist scan-shift x-reset
+	$(MAKE) -j1 place check-floorplan flow-slack signoff-early FLOW_THREADS=6 SIGNOFF_J=2
+	$(MAKE) -j1 flow-finish FLOW_THREADS=6
+	$(MAKE) -j1 flow-results equivalence latency reset-check netlist scan-shift x-reset
 
 help:
 	@echo "targets: ci bench unit model model-test synth floorplan place abstract pictures"
