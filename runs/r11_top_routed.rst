@@ -115,7 +115,11 @@ The misses are three:
 * -80.2 ps at SS from res_ready into the sequencer's drain slot counter:
   the input's budget counts from the top's mean clock arrival (603.9 ps),
   and the counter's flop is clocked at 508.4 ps, 95 ps earlier, behind a
-  357 ps path through a chain of full adders.
+  357 ps path through a chain of full adders. The RTL lets res_ready only
+  pick one of two counts (count plus emit, or that less one), but synthesis
+  folded the pick into the adders as a carry input, so res_ready now passes
+  through four full adders. Within the sequencer alone this path misses its
+  400 ps budget too, behind the park path's larger miss.
 * -20.8 ps of hold at FF from the handler inputs into the slices' first
   stage: the slice's hold arc is 100 ps at its clock pin, which the top's
   tree reaches 87 ps before the mean arrival that the inputs' minimum delay
