@@ -118,8 +118,9 @@ The misses are three:
   357 ps path through a chain of full adders. The RTL lets res_ready only
   pick one of two counts (count plus emit, or that less one), but synthesis
   folded the pick into the adders as a carry input, so res_ready now passes
-  through four full adders. Within the sequencer alone this path misses its
-  400 ps budget too, behind the park path's larger miss.
+  through four full adders. Within the sequencer alone, on its own
+  extracted routes, this path misses its 400 ps budget by 88.4 ps, behind
+  the park path's larger miss.
 * -20.8 ps of hold at FF from the handler inputs into the slices' first
   stage: the slice's hold arc is 100 ps at its clock pin, which the top's
   tree reaches 87 ps before the mean arrival that the inputs' minimum delay
