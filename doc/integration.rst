@@ -13,14 +13,20 @@ The combiner is delivered as one hard block, ``rce_top``, with its GDS, an
 abstract LEF, Liberty views at SS, TT and FF, the netlist, extracted
 parasitics and the SDC of each mode. The partitions' own views, the
 sensor's views and the port budgets of each partition come with it, so that
-flat timing across both levels can be repeated at the NIC top. The present
-release is the trial netlist: the levels are placed but not routed, so only
-the sensor views and the constraints are final in form.
+flat timing across both levels can be repeated at the NIC top. In the
+present state every level is routed and merged to GDS, but the block is not
+signed off: the open items, with their figures, are listed in the
+repository's pending list, among them a setup miss inside the sequencer and
+the top's timing at its res_ready and handler ports. Each partition's
+abstract blocks M1 to M6 over its whole outline; at each pin on its north
+and south edges a window is cut into the 23 nm by which the obstruction
+reaches past the edge (the M5 straps' via pads), so that wires from outside
+can touch the pin.
 
 2 Placement in the NIC
 ======================
 
-The block is a strip of about 767 x 156 um, with aspect 5:1. It stands
+The block is a strip of 832.9 x 166.3 um, with aspect 5:1. It stands
 between the packet buffer to the north and the four handler clusters to the
 south. Handler port ``hN`` lies on the south edge under slice ``N``, and the
 result port lies on the north edge over the sequencer. APB, the alarm, the
@@ -54,8 +60,8 @@ section 9. ``alarm`` is a ``clk`` register output for the power manager.
 ``scan_en`` and ``test_mode`` are 0 in functional operation. In mode shift
 every clock runs at 100 MHz. Chains 0 to 7 run through slice 0, slice 1,
 the sequencer, slice 2 and slice 3, and chains 8 and 9 hold the top's
-``pclk`` and ``sns_clk`` flip-flops. The chains of the partitions are not
-stitched in the trial netlist.
+``pclk`` and ``sns_clk`` flip-flops. Every chain is stitched, and a shift
+simulation passes through each of them at every level.
 
 6 Traffic rule
 ==============
