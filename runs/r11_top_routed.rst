@@ -85,6 +85,13 @@ next to its pin, for the hold repair to pad, crowded the south channel:
 global route after repair was 258 gcell edges short, up to 157% under
 slice 3, and the stage stopped (trial, not kept).
 
+The other way is to move the ports' reference. Two buffers ahead of the
+registers on each of the 20 leaf nets of the top's own clk registers (a
+trial hook after the clock tree) moved the mean clock arrival later: hold
+came to -2.5 ps at SS and -14.8 ps at FF (total -475 ps, from -2,320), but
+setup on res_ready fell to -127.7 ps at SS. It is not kept while res_ready
+misses inside the sequencer.
+
 The raw alarm's 800 ps maximum delay from the sensor to the first
 synchronizer flop is met at SS with 433.2 ps to spare (R20).
 
