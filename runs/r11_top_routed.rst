@@ -133,6 +133,23 @@ The misses are three:
   tree reaches 87 ps before the mean arrival that the inputs' minimum delay
   counts from.
 
+Gate-level runs
+===============
+
+The slice's gate-level group (R16) stopped in every run at time 0 on the
+sequencer RTL's queue-room assertion. The RTL bench run with a random start
+state (``+verilator+rand+reset+2``) stops the same way, on the slice's drain
+assertion, so the netlist is not the cause: before any reset the
+synchronized resets can read high, and the assertions judge a random state.
+A flag register beside the assertions of each module, set by the first
+reset and added to each ``disable iff``, made the slice's gate-level group
+pass 24 of 24 runs (an ``--only gatesim`` run on a copy). The flag is code
+that synthesis does not read, though, which the design group refuses
+(``rtl/tool_switches``, 14 places), so it is not in. Arming the assertions
+needs a flag that the design itself keeps, which changes the netlists, or
+a bench that holds reset from time 0; both are left for the next pass, and
+the gate-level rows stay open.
+
 Sequencer whole sign-off (R20 layout, same as R17)
 ==================================================
 
