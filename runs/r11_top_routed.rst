@@ -153,4 +153,54 @@ the gate-level rows stay open.
 Sequencer whole sign-off (R20 layout, same as R17)
 ==================================================
 
-See the sign-off section of this record, which names the run's figures.
+``signoff run signoff/rce_sequencer.toml -j 3 --record`` on the R20 build
+(the R17 layout with the unread inputs listed). Groups reported so far,
+with the seconds since the start:
+
+::
+
+  PASS  lock, size, structure (26 unread inputs listed), design
+  PASS  equiv        6 of 6, 1183 s
+  PASS  placement    4 of 4, 1221 s
+  PASS  lvs          7 of 7, 2891 s
+  PASS  rtl          7 of 7, 2971 s
+  PASS  bench        15 of 15, 6373 s
+  PASS  grid         7 of 7, 6431 s
+  PASS  parasitics   3 of 3, 9109 s
+  FAIL  electrical   11 of 13, 9113 s
+  FAIL  slack        33 of 36, 9119 s
+  PASS  corners      11 of 11, 9119 s
+  PASS  crossings    2 of 2, 9223 s
+  PASS  macros       15 of 15, 9312 s
+  FAIL  ir           0 of 2, 9483 s
+  PASS  drc          3 of 3, 9882 s
+  PASS  mutants      2 of 2, 10524 s
+
+  fail setup/func/SS: -0.13479 ns, g_queue[1].u_queue.read_select_q[2] to
+       u_park_ram.g_bank[6].u_payload.u_macro/wd_in[28]; 1794 of 67036 endpoints miss
+  fail output_setup/func/SS: -0.089296 ns, u_crossbar.g_out[3].body_q[491] to
+       east_cmd_pass[491]; 165 of 2759 endpoints miss
+  fail output_setup/func/TT: -0.012674 ns, 1 of 2759 endpoints miss
+  fail slew/func/SS, slew/shift/SS: 162 pins over; worst load_slew75541/A 0.3892 ns (at most 0.32)
+  fail drop/VDD: 1.8507 % (at most 0.5), 13 mV at u_park_ram.u_header.u_macro (181.996, 145.392)
+  fail drop/VSS: 1.9106 % (at most 0.5), 13.4 mV at u_park_ram.u_header.u_macro
+
+Sign-off reads the park path 12 ps better than the flow (-134.8 against
+-146.9 ps). It also finds what the flow's reports did not show behind
+that path: the east command outputs miss their 500 ps outside delay by up
+to 89.3 ps at SS (flat timing reads the same paths into slice 2 with +58.2
+ps, so the budget is the tighter), 162 pins are over the slew limit, and
+the static drop at the park header RAM by the north edge is 1.85% on VDD
+and 1.91% on VSS against 0.5%. The gate-level runs stop at time 0 on the
+slice RTL's drain assertion, as described above. Each of these is listed
+in the pending list with its figure.
+
+The run's clock and constraint audits were still going when this was
+written; the verdict, the remaining groups and the record row are given
+in the README once the run ends.
+
+Next: arm the RTL assertions at the first reset in a way that the design
+group accepts; denser straps over the RAMs and register files of both
+partitions; the park path and res_ready's path inside the sequencer (RTL
+or floorplan); the east command output paths and slews; the top's port
+timing; then a whole run of the slice again and one of the top.
