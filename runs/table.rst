@@ -45,4 +45,5 @@ R19  rce_sequencer   global route    -67.2 CTS  see rec.   n/a        40.6% >100
 R19  rce_top         routed          see rec.   see rec.   see rec.   0            3,981, 4             r11_top_routed
 R20  rce_top         routed, GDS     -70.3      -0.142     -19.1      0            4          811       r11_top_routed
 R20  all             flat timing     -146.9     see rec.   -20.8      n/a          n/a                  r11_top_routed
+R20  rce_sequencer   sign-off        -134.8     -65.5      see rec.   n/a          see rec.             r11_top_routed
 ===  ==============  ==============  =========  =========  =========  ===========  =========  ========  ======================
