@@ -81,7 +81,7 @@
       "+test=commands +seed=51",
       "+test=reset_core +seed=61",
       "+test=reset_apb +seed=71 +drift=1",
-      "+test=reset_min +seed=81",
+      "+test=reset_min +seed=81 +verilator+rand+reset+2 +verilator+seed+81",
       "+test=reset_sweep +seed=91",
       "+test=sensor +seed=101 +drift=1"
     ],

@@ -2555,6 +2555,7 @@ module rce_tb;
     sns_rst_n = 1'b1;
     wait_until(start + rst_min_ns() + 0.6);
     rst_n = 1'b1;
+    arm_assertions();
     forget_shadows();
     wait_core_ready(20, "resets together");
     min_reset_check("resets together", 0);
@@ -2876,6 +2877,27 @@ module rce_tb;
     finish_run();
   end
 
+  // ==========================================================================
+  // Assertion arming
+  // ==========================================================================
+  // The design's assertions judge its state from the first reset on. Before
+  // it the state is undefined: from a random start state a synchronized reset
+  // can read high at time 0. The bench holds every assertion off until its
+  // first reset has ended; each assertion's own disable covers the
+  // synchronizers' last cycles of reset after that.
+  bit assertions_armed = 1'b0;
+
+  initial begin : assertions_off
+    $assertoff;
+  end
+
+  task automatic arm_assertions();
+    if (!assertions_armed) begin
+      assertions_armed = 1'b1;
+      $asserton;
+    end
+  endtask
+
   initial begin : main
     #0.001;
     if (test_name == "reset_min") begin
@@ -2884,6 +2906,7 @@ module rce_tb;
       sns_rst_n = 1'b1;
     end else begin
       power_on_reset();
+      arm_assertions();
     end
     case (test_name)
       "workload":     test_workload();
