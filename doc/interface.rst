@@ -277,8 +277,10 @@ wait at their heads.
 7.1 Access
 ----------
 
-Every register is 32 bits wide at a word address. Registers of the APB
-domain answer with no wait state. Registers of the core are reached through
+Every register is 32 bits wide at a word address. A transfer starts in its
+setup phase, at the first ``pclk`` edge with ``apb_sel`` high and no transfer
+under way; the access phase follows by the APB protocol, so ``apb_enable`` is
+not read. Registers of the APB domain answer with no wait state. Registers of the core are reached through
 a clock-domain crossing and answer after a few ``pclk`` cycles. While the
 core is in reset, or has not yet left it, an access to a core register ends
 at once with ``apb_slverr`` and has no effect. An access to an unlisted

@@ -59,6 +59,14 @@ name  = "fakeregfile_64x64"
 model = ["models/fakeregfile_64x64.sv"]
 
 # ----------------------------------------------------------------------------
+# Unread inputs
+# ----------------------------------------------------------------------------
+[[allow]]
+what   = "unread_input"
+names  = ["apb_enable"]
+reason = "an APB transfer starts in its setup phase, on apb_sel, and the access phase is the cycle after by the protocol, so the APB block does not read apb_enable (interface, access)"
+
+# ----------------------------------------------------------------------------
 # Crossings
 # ----------------------------------------------------------------------------
 [[crossing]]
