@@ -19,7 +19,8 @@ synthesis_version = $(shell gatesyn --version 2>&1)
 # ----------------------------------------------------------------------------
 # $(call layout,SCRIPT) with the FLOW_* variables of the stage in the
 # environment. The router takes OpenROAD's Tcl.
-layout = laypnr -exit $(1)
+LAYOUT_HOOKS := tools/layout_hooks.tcl
+layout = FLOW_HOOKS=$(LAYOUT_HOOKS) laypnr -exit $(1)
 layout_version = $(shell laypnr --version 2>&1)
 
 # ----------------------------------------------------------------------------
