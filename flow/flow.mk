@@ -59,7 +59,7 @@ SENSOR_VIEWS := views/td_sensor.lef views/td_sensor_ss.lib views/td_sensor_ff.li
 # ----------------------------------------------------------------------------
 # Flow scripts by stage
 # ----------------------------------------------------------------------------
-FLOW_COMMON     := flow/lib/platform.tcl flow/lib/open_level.tcl
+FLOW_COMMON     := flow/lib/platform.tcl flow/lib/open_level.tcl $(LAYOUT_HOOKS)
 FLOW_FLOORPLAN  := $(FLOW_COMMON) flow/lib/stage_floorplan.tcl flow/lib/partition.tcl \
                    flow/lib/pins.tcl flow/lib/power_grid.tcl flow/lib/scan.tcl
 FLOW_PLACE      := $(FLOW_COMMON) flow/lib/stage_place.tcl flow/lib/scan.tcl flow/lib/partition.tcl

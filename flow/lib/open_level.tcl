@@ -8,6 +8,12 @@
 source flow/lib/platform.tcl
 source flow/$level/setup.tcl
 
+# Steps that need the router's own commands, from the make include
+if {![info exists ::env(FLOW_HOOKS)] || ![file exists $::env(FLOW_HOOKS)]} {
+  error "open_level: FLOW_HOOKS does not name the router's hook file; run the stage through make"
+}
+source $::env(FLOW_HOOKS)
+
 read_lef $tech_lef
 foreach lef [concat $cell_lefs $sram_lefs] {
   read_lef $lef

@@ -107,7 +107,7 @@ set_wire_rc -clock -layer $clock_wire_layer
 estimate_parasitics -placement
 
 clock_tree_synthesis -buf_list $cts_buffers -root_buf $cts_root_buffer \
-  -max_skew $cts_max_skew -max_slew $cts_max_slew
+  {*}[tree_bound_options $cts_max_skew $cts_max_slew]
 
 # ----------------------------------------------------------------------------
 # SRAM clock pins back on the register tree

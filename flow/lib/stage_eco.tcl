@@ -41,9 +41,6 @@ report_tns -digits 1 >> $report/eco_before.txt
 # Repair on extracted wires
 # ----------------------------------------------------------------------------
 # Rounds of repair, routing and extraction, each undone if it loses
-repair_routed_timing -rounds 3 -hold_margin 5 \
-  -extract_args [list -ext_model_file $platform_dir/rcx_patterns.rules] \
-  -route_args [list -bottom_routing_layer $min_routing_layer -top_routing_layer $max_routing_layer]
-
-detailed_route -check_only -output_drc $report/eco_drc.rpt
+repair_on_extraction 3 5 $platform_dir/rcx_patterns.rules $min_routing_layer $max_routing_layer
+report_route_drc $report/eco_drc.rpt
 write_db $build/$level.eco.odb

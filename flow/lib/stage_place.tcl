@@ -51,7 +51,7 @@ report_worst_slack -max -digits 1                > $report/place_wns.txt
 report_tns -digits 1                              > $report/place_tns.txt
 report_checks -path_delay max -group_path_count 5 > $report/place_paths.txt
 report_design_area                                > $report/place_area.txt
-check_routability -allow_congestion -report_file $report/place_congestion.rpt
+report_routability $report/place_congestion.rpt
 
 # Cells by kind and threshold, and utilization as sign-off counts it
 set dbu [expr {double([[ord::get_db_tech] getDbUnitsPerMicron])}]

@@ -105,7 +105,7 @@ foreach seed {5 7 9 11} {
   if {$left == 0} break
   puts "detailed route, seed $seed: $left violations left"
   detailed_route -output_drc $report/route_drc.rpt -droute_end_iter 64 -verbose 1 \
-    -or_seed $seed -spread_off_track \
+    -or_seed $seed {*}[late_route_options] \
     -bottom_routing_layer $min_routing_layer -top_routing_layer $max_routing_layer
   set left [finish_route]
 }
