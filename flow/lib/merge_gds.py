@@ -3,6 +3,7 @@
 # ============================================================================
 
 import argparse
+import os
 import re
 import sys
 
@@ -23,10 +24,16 @@ def main():
     # Layer map and reader settings from the kit's technology file. Its own
     # LEF list is relative to wherever the DEF lies, so the LEFs are given
     # here in full, or the vias of the DEF would be lost without an error.
+    # The reader takes a relative LEF path from the DEF's folder, and makes
+    # an empty stand-in for a macro that it can't find. A mirrored instance
+    # of such a stand-in lands a block's width away from its place.
+    missing = [lef for lef in args.lef if not os.path.isfile(lef)]
+    if missing:
+        sys.exit(f"merge_gds: LEF not found: {' '.join(missing)}")
     tech = db.Technology()
     tech.load(args.tech)
     options = tech.load_layout_options
-    options.lefdef_config.lef_files = args.lef
+    options.lefdef_config.lef_files = [os.path.abspath(lef) for lef in args.lef]
     options.lefdef_config.read_lef_with_def = False
 
     layout = db.Layout()
@@ -34,6 +41,15 @@ def main():
     top = layout.cell(args.top)
     if top is None:
         sys.exit(f"merge_gds: {args.def_file} has no cell {args.top}")
+    lef_macros = set()
+    for lef in args.lef:
+        with open(lef) as text:
+            lef_macros.update(re.findall(r"^MACRO\s+(\S+)", text.read(), re.MULTILINE))
+    stand_ins = sorted({inst.cell.name for inst in top.each_inst()
+                        if not inst.cell.name.startswith("VIA_") and not inst.cell.name.endswith("_DEF_FILL")}
+                       - lef_macros)
+    if stand_ins:
+        sys.exit(f"merge_gds: no LEF macro for {' '.join(stand_ins)}")
 
     # Cells drawn from their LEF abstracts are emptied and take their GDS
     # instead. Vias and fill that the DEF itself made are kept.
