@@ -80,6 +80,31 @@ scheme = "synchroniser"
 from   = ["u_sensor/alarm"]
 reason = "the sensor alarm is an asynchronous level"
 
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_apb.core_request", "u_cfg_bridge.acknowledge", "u_settings_sender.request", "u_sensor_if.u_settings_receiver.acknowledge", "u_sensor_if.u_code_sender.request", "u_code_receiver.acknowledge"]
+reason = "request and acknowledge of the three four-phase handshakes (APB to core, APB to sensor settings, sensor code to APB), each level taken by two flops in the receiving domain"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_core_reset.port_open_q[5]"]
+reason = "port_open, a level that follows the core reset, is taken by two pclk flops before the APB block reads it"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_apb.core_addr", "u_apb.core_kind", "u_apb.core_wdata", "u_apb.op_select", "u_apb.op_mask", "u_apb.op_lines", "u_apb.op_dtype"]
+reason = "the core request's fields are held from before the request rises until its acknowledge has been seen, and the core takes them on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_cfg_bridge.response_rdata", "u_cfg_bridge.response_error"]
+reason = "the core's response is held from before the acknowledge rises until the request falls, and the APB block takes it on the synchronized acknowledge"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_settings_sender.held_data", "u_sensor_if.u_code_sender.held_data"]
+reason = "the sensor settings and the sensor code are held by their senders for the whole handshake, and taken on the synchronized request"
+
 # ----------------------------------------------------------------------------
 # Scan
 # ----------------------------------------------------------------------------
