@@ -203,9 +203,14 @@ the sign-off command's bench group from commit ``810a2b2``. Model runs are
        R17). The sequencer's global route went from 64% of the partition
        over detailed capacity to 29% after the RAM groups, interleaved
        bundles and the outline (runs R15, R17).
-     - The sequencer misses setup at SS by 146.9 ps on extracted routes.
-       A register on its park write path left 41% of it over routing
-       capacity (run R19) and was taken out.
+     - The sequencer misses setup at SS by 146.9 ps on extracted routes
+       (157.0 ps in sign-off on run R22). A register on its park write
+       path left 41% of it over routing capacity (run R19) and was taken
+       out. The demand was split by connection (run R22): horizontal
+       overflow is four times the vertical, most of it along the south
+       edge, where the east-edge bundles run 100 to 230 um west to the
+       queues; regions and density caps made it worse, and no layout
+       change was kept.
    * - DR-8
      - First synthesis counts in run R01. The outline at freeze follows
        the measured areas (specification, section on the strip). The
@@ -214,7 +219,8 @@ the sign-off command's bench group from commit ``810a2b2``. Model runs are
    * - DR-9
      - Bench run sensor gives 2 edges from alarm to pin. On the routed top
        (run R20) the raw alarm's 800 ps maximum delay to the first
-       synchronizer flop is met at SS with 433.2 ps to spare.
+       synchronizer flop is met at SS with 433.2 ps to spare, and with 485.6
+       ps in flat timing of run R23.
      - none
    * - DR-10
      - ``make latency``: 11 edges at 16 lanes and 12 at 8, turnaround 3
@@ -223,12 +229,12 @@ the sign-off command's bench group from commit ``810a2b2``. Model runs are
    * - DR-11
      - The budgets were rederived for the sequencer's inputs (run R13).
        Flat timing of the routed top with every partition's netlist and
-       parasitics (run R20): every path from one partition into another
-       meets setup at SS by 53.8 ps or more and hold at FF by 54.2 ps or
-       more.
-     - Paths from the top's ports miss: res_ready into the sequencer's
-       drain by 80.2 ps at SS, and the handler inputs into the slices'
-       first stage by 20.8 ps of hold at FF.
+       parasitics (run R23): every path from one partition into another
+       meets setup at SS by 51.6 ps or more and hold at FF by 39.1 ps or
+       more. With a buffer at every top port, the handler inputs meet
+       hold at FF by 28.7 ps (they missed by 20.8 ps in run R20).
+     - res_ready misses setup into the sequencer's drain by 140.7 ps at
+       SS (run R23).
    * - R2-1
      - Bench run errors passes (broken final packet, issued and parked).
      - none

@@ -46,4 +46,11 @@ R19  rce_top         routed          see rec.   see rec.   see rec.   0         
 R20  rce_top         routed, GDS     -70.3      -0.142     -19.1      0            4          811       r11_top_routed
 R20  all             flat timing     -146.9     see rec.   -20.8      n/a          n/a                  r11_top_routed
 R20  rce_sequencer   sign-off        -134.8     -65.5      see rec.   n/a          see rec.             r11_top_routed
+R22  rce_slice       routed, GDS     +0.4       0          +9.7                    0          7,302     r12_signoff_runs
+R22  rce_sequencer   routed, GDS     -167.1     -121.2     +5.9       28% >100     0          24,592    r12_signoff_runs
+R22  rce_sequencer   sign-off        -157.0     -82.7      see rec.   n/a          see rec.             r12_signoff_runs
+R23  rce_slice       routed, GDS     +1.5       0          +5.4                    0          7,165     r12_signoff_runs
+R23  rce_top         routed, GDS     -137.9     -0.511     +11.6      0            92         857       r12_signoff_runs
+R23  all             flat timing     -167.1     see rec.   +5.9       n/a          n/a                  r12_signoff_runs
+R23  rce_top         sign-off        see rec.   see rec.   see rec.   n/a          see rec.             r12_signoff_runs
 ===  ==============  ==============  =========  =========  =========  ===========  =========  ========  ======================
