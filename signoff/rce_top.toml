@@ -119,3 +119,7 @@ reason = "scan flops are swapped in after the floorplan and stitched after place
 # ----------------------------------------------------------------------------
 [power]
 macro_mw.td_sensor = 2.0
+# The sensor's own supply comes from its own bumps, one on each of its M9
+# straps in the sensor bay (flow/lib/power_grid.tcl, sensor grid)
+sources.VDD_SNS = [["M9", 583.58, 84.232], ["M9", 595.58, 84.232]]
+sources.VSS_SNS = [["M9", 589.58, 84.232], ["M9", 601.58, 84.232]]
