@@ -61,6 +61,16 @@ lvs          fail    the mirrored slices 2 and 3 lay one block width west
                      of their place in the GDS
 ===========  ======  =====================================================
 
+A second whole run on the R23 layout was ended by the machine's
+out-of-memory killer 38 minutes in, while the DRC group cut the die into
+windows: the run's own process held 31 GB beside partition runs of
+sign-off groups. A third whole run, alone on the machine, was ended the
+same way 55 minutes in, its process holding 45 GB of the machine's 47 GB.
+No whole run of the top can end on this machine, so the top's groups
+were run alone (``--only``), listed below; its DRC, gate-level and power
+groups have no verdict at the top. Bench, coverage and mutants run at
+every level in the quick sign-off of ``make ci``.
+
 GDS merge of mirrored blocks
 ----------------------------
 
@@ -233,3 +243,35 @@ Handler inputs, hold                               +28.7 ps
 res_ready into the sequencer, setup    -140.7 ps
 Alarm raw path, 800 ps maximum delay   +485.6 ps
 =====================================  ==========  ==========
+
+Top groups run alone (R23)
+==========================
+
+The grid group found VDD_SNS and VSS_SNS with neither block pins nor feed
+points. The sensor's own supply is now fed at its own bumps, one on each of
+its M9 straps in the sensor bay, given as the sign-off configuration's
+power sources; the grid group then passes (11 of 11).
+
+The top's groups on R23, each from a run of its own or of a few groups
+(folders in build/):
+
+=============================  ======  ===================================
+Groups                         Result  Run
+=============================  ======  ===================================
+lock, size, structure, equiv,  pass    third whole run, before it ended
+design, placement, crossings           (signoff/rce_top)
+rtl                            open    tool row (the sensor's pin config)
+slack                          fail    setup -149.2 ps SS, -6.4 ps TT on
+                                       res_ready; hold met (second run)
+electrical, corners,           pass    second run, before it ended
+parasitics
+grid                           pass    signoff-try/top-grid
+macros, routing, clocks, sdc,  pass    signoff-try/top-r23-layout
+constrained, exceptions
+lvs, ir                        not     signoff-try/top-r23-layout and
+                               ended   top-ir, running at landing
+drc, gatesim, power            none    only whole runs reached them
+=============================  ======  ===================================
+
+Sign-off's own router check (routing) finds none of the 92 markers that
+the flow's router reports at the slices' handler pins.
