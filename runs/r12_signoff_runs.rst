@@ -268,8 +268,8 @@ parasitics
 grid                           pass    signoff-try/top-grid
 macros, routing, clocks, sdc,  pass    signoff-try/top-r23-layout
 constrained, exceptions
-lvs, ir                        not     signoff-try/top-r23-layout and
-                               ended   top-ir, running at landing
+lvs, ir                        pass    signoff-try/top-r23-layout (lvs)
+                                       and signoff-try/top-ir
 drc, gatesim, power            none    only whole runs reached them
 =============================  ======  ===================================
 
