@@ -169,7 +169,7 @@ $$($(1)_DIR)/$(1).placed.odb: $$($(1)_DIR)/place.stamp
 
 # Clock tree, port budgets after the tree and repair at both corners
 $$($(1)_DIR)/cts.stamp: $$($(1)_DIR)/$(1).placed.odb flow-force
-	$$(call content_stamp,$$@,$$< $$(FLOW_CTS) flow/$(1)/setup.tcl flow/$(1)/clock.tcl \
+	$$(call content_stamp,$$@,$$< $$(FLOW_CTS) flow/$(1)/setup.tcl flow/$(1)/clock.tcl $$(wildcard flow/$(1)/clock_balance.tcl) \
 	  constraints/$(1).func.sdc $$($(1)_SDC) $(if $(filter rce_top,$(1)),$$(TOP_BLOCK_VIEWS)),$$(layout_version))
 
 $$($(1)_DIR)/$(1).cts.odb: $$($(1)_DIR)/cts.stamp

@@ -178,6 +178,13 @@ if {[llength $sram_clocks]} {
 }
 
 # ----------------------------------------------------------------------------
+# Level's own clock balancing
+# ----------------------------------------------------------------------------
+if {[file exists flow/$level/clock_balance.tcl]} {
+  source flow/$level/clock_balance.tcl
+}
+
+# ----------------------------------------------------------------------------
 # Port budgets after the tree
 # ----------------------------------------------------------------------------
 # The constraints put the port delays at the registers' mean clock arrival
