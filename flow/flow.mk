@@ -151,7 +151,7 @@ $$($(1)_DIR)/$(1).synth.v: $$($(1)_DIR)/synth.stamp
 
 # Floorplan, pins, grid and scan swap
 $$($(1)_DIR)/floorplan.stamp: $$($(1)_DIR)/$(1).synth.v $(if $(filter rce_top,$(1)),$$(TOP_BLOCK_VIEWS)) flow-force
-	$$(call content_stamp,$$@,$$< $$(FLOW_FLOORPLAN) flow/$(1)/setup.tcl flow/$(1)/floorplan.tcl \
+	$$(call content_stamp,$$@,$$< $$(FLOW_FLOORPLAN) flow/$(1)/setup.tcl flow/$(1)/floorplan.tcl $$(wildcard flow/$(1)/power_grid.tcl) \
 	  constraints/$(1).func.sdc $$($(1)_SDC) $(if $(filter rce_top,$(1)),$$(TOP_BLOCK_VIEWS)),$$(layout_version))
 
 $$($(1)_DIR)/$(1).floorplan.odb: $$($(1)_DIR)/floorplan.stamp

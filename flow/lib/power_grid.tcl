@@ -87,6 +87,11 @@ if {$level ne "rce_top"} {
     add_pdn_connect -grid macro_$master -layers {M5 M6}
   }
 
+  # Level's own additions
+  if {[file exists flow/$level/power_grid.tcl]} {
+    source flow/$level/power_grid.tcl
+  }
+
 } else {
 
   # --------------------------------------------------------------------------
