@@ -35,6 +35,14 @@ write_timing_model -library_name ${level}_$corner -cell_name $level $build/$leve
 # pin on those edges (R18, 3,242 shorts). Windows cut into that overhang at
 # each pin, widened by the spacing that the pin plan keeps from the straps,
 # let the wires touch the pins from outside.
+#
+# The router merges the obstruction into one shape and carries the edges of
+# each window across the whole block, so windows at the north edge gave 92
+# M5 spacing markers at the south pins in R23. Where a layer has pins on both
+# edges, every window is therefore cut at both. Supply pins get no window,
+# because the top joins the supplies on M6 and their windows opened the
+# overhang over real metal (rail ends and strap via pads).
+
 # Spacing from the straps that the pin plan keeps, by layer
 set pin_strap_spacing {M2 0.018 M3 0.018 M4 0.024 M5 0.072 M6 0.072}
 
@@ -44,13 +52,14 @@ proc open_pin_windows {path} {
   set lines [split [read $file] "\n"]
   close $file
 
-  # The outline and the pins' rectangles by layer
+  # The outline and the signal pins' rectangles by layer
   set pins {}
   set section ""
   set layer ""
   foreach line $lines {
     if {[regexp {^\s*SIZE\s+(\S+)\s+BY\s+(\S+)} $line -> width height]} continue
     if {[regexp {^\s*PIN\s} $line]} { set section pin }
+    if {[regexp {^\s*USE\s+(POWER|GROUND)} $line]} { set section supply }
     if {[regexp {^\s*OBS\s*$} $line]} { set section obs }
     if {[regexp {^\s*LAYER\s+(\S+)} $line -> layer]} continue
     if {$section eq "pin" && [regexp {^\s*RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)} $line -> x0 y0 x1 y1]} {
@@ -93,6 +102,11 @@ proc open_pin_windows {path} {
         if {$py0 <= 0.0}     { lappend south $window }
         if {$py1 >= $height} { lappend north $window }
       }
+    }
+    # Same windows at both edges
+    if {[llength $south] > 0 && [llength $north] > 0} {
+      set south [concat $south $north]
+      set north $south
     }
     # The outline part, then the overhang beyond each edge less the windows
     set inner_y0 [expr {max($y0, 0.0)}]
