@@ -182,7 +182,11 @@ complete. The drain pulls the lines of the oldest one in order into an
 in which the line returns to the sequencer, so that two lines never return
 together. A pull is sent 8 cycles (9 with 8 lanes) after the last capture
 of its job has issued, by which time the capture has landed. The result
-queue feeds the result port through a registered output stage. A failed
+queue feeds the result port through two output banks that take turns,
+and the port's outputs are selected from the bank that is presented. A bank
+is filled from the head slot when the registered state shows it free, so
+``res_ready`` steers only the bank pointers and the valid registers, and
+the two banks still carry one beat every cycle. A failed
 operation has no defined data, so its ``L`` lines are sent with zero data
 and the failed flag, without pulls, and the capture of a final packet that
 breaks is simply abandoned. Nothing is read back from the register files,

@@ -315,51 +315,98 @@ module rce_drain
   // ==========================================================================
   // Result port
   // ==========================================================================
-  // Only the load select depends on res_ready, which arrives late.
-  logic                   res_full_q;
+  // Two output banks take turns. The head slot moves into the bank that is
+  // free by the registered state alone, so res_ready, which arrives late,
+  // steers only the bank pointers and the valid registers and never the
+  // enables of the 512 data registers. Two banks still give one beat a
+  // cycle, because a bank freed by a transfer is filled again at once.
   logic [DESC_FIELDS-1:0] head_desc;
+  logic [DESC_W-1:0]      head_port_desc;
 
-  // Copies of the port registers for internal use, so that the port flops
-  // drive nothing but their pins
+  logic [1:0]                    bank_full_q;
+  logic [1:0][DATA_W-1:0]        bank_data_q;
+  logic [1:0][DESC_W-1:0]        bank_desc_q;
+  logic [1:0]                    bank_last_q;
+  logic [1:0][OP_W-1:0]          bank_op_q;
+  logic                          bank_write_q;
+  logic [1:0]                    bank_full_next;
+  logic                          bank_read_next;
+
+  // Copies of the read pointer and of res_valid for internal use, so that
+  // the registers that steer the port drive nothing else. The pointer that
+  // selects the outputs has a copy for each group of 64 pins, because one
+  // register took 245 ps to reach every output multiplexer along the edge.
+  localparam int READ_COPIES = (DATA_W + DESC_W) / 64;
+
   logic                   res_valid_copy_q;
-  logic                   res_last_copy_q;
-  logic [OP_W-1:0]        res_op_copy_q;
+  logic                   bank_read_copy_q;
+  logic [READ_COPIES-1:0] bank_read_q;
+
+  assign head_desc      = slot_desc_q[slot_head_q];
+  assign head_port_desc = {{(DESC_W-RES_FAILED-1){1'b0}},
+                           head_desc[DESC_FIELDS-1],
+                           head_desc[DESC_FIELDS-2 -: 2],
+                           head_desc[OP_W+LINE_W],
+                           head_desc[OP_W +: LINE_W],
+                           {(RES_LINE_LO-OP_W){1'b0}},
+                           head_desc[OP_W-1:0]};
 
   assign res_transfer = res_valid_copy_q && res_ready;
-  assign res_load     = slot_filled_q[slot_head_q] && (!res_full_q || res_transfer);
-  assign head_desc    = slot_desc_q[slot_head_q];
+  assign res_load     = slot_filled_q[slot_head_q] && !bank_full_q[bank_write_q];
+
+  always_comb begin
+    bank_full_next = bank_full_q;
+    if (res_load) begin
+      bank_full_next[bank_write_q] = 1'b1;
+    end
+    if (res_transfer) begin
+      bank_full_next[bank_read_copy_q] = 1'b0;
+    end
+    bank_read_next = bank_read_copy_q ^ res_transfer;
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      res_full_q       <= 1'b0;
+      bank_full_q      <= '0;
+      bank_read_q      <= '0;
+      bank_read_copy_q <= 1'b0;
+      bank_write_q     <= 1'b0;
       res_valid        <= 1'b0;
       res_valid_copy_q <= 1'b0;
-      res_desc         <= '0;
-      res_last_copy_q  <= 1'b0;
-      res_op_copy_q    <= '0;
     end else begin
-      res_full_q       <= res_load || (res_full_q && !res_transfer);
-      res_valid        <= port_open && (res_load || (res_full_q && !res_transfer));
-      res_valid_copy_q <= port_open && (res_load || (res_full_q && !res_transfer));
-      if (res_load) begin
-        res_last_copy_q <= head_desc[OP_W+LINE_W];
-        res_op_copy_q   <= head_desc[OP_W-1:0];
-        res_desc <= {{(DESC_W-RES_FAILED-1){1'b0}},
-                   head_desc[DESC_FIELDS-1],
-                   head_desc[DESC_FIELDS-2 -: 2],
-                   head_desc[OP_W+LINE_W],
-                   head_desc[OP_W +: LINE_W],
-                   {(RES_LINE_LO-OP_W){1'b0}},
-                   head_desc[OP_W-1:0]};
+      bank_full_q      <= bank_full_next;
+      bank_read_q      <= {READ_COPIES{bank_read_next}};
+      bank_read_copy_q <= bank_read_next;
+      bank_write_q     <= bank_write_q ^ res_load;
+      res_valid        <= port_open && bank_full_next[bank_read_next];
+      res_valid_copy_q <= port_open && bank_full_next[bank_read_next];
+    end
+  end
+
+  for (genvar b = 0; b < 2; b++) begin : g_bank
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        bank_desc_q[b] <= '0;
+        bank_last_q[b] <= 1'b0;
+        bank_op_q[b]   <= '0;
+      end else if (res_load && bank_write_q == 1'(b)) begin
+        bank_desc_q[b] <= head_port_desc;
+        bank_last_q[b] <= head_desc[OP_W+LINE_W];
+        bank_op_q[b]   <= head_desc[OP_W-1:0];
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (res_load && bank_write_q == 1'(b)) begin
+        bank_data_q[b] <= slot_data_q[slot_head_q] & {DATA_W{!slot_zero_q[slot_head_q]}};
       end
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (res_load) begin
-      res_data <= slot_data_q[slot_head_q] & {DATA_W{!slot_zero_q[slot_head_q]}};
-    end
+  for (genvar c = 0; c < READ_COPIES - 1; c++) begin : g_data_select
+    assign res_data[c*64 +: 64] = bank_data_q[bank_read_q[c]][c*64 +: 64];
   end
+  assign res_desc = bank_desc_q[bank_read_q[READ_COPIES-1]];
 
   // The end of a drain is reported one cycle after the transfer, so that
   // the late res_ready never reaches the operation table or the verdicts.
@@ -367,12 +414,12 @@ module rce_drain
     if (!rst_n) begin
       done_valid <= 1'b0;
     end else begin
-      done_valid <= res_transfer && res_last_copy_q;
+      done_valid <= res_transfer && bank_last_q[bank_read_copy_q];
     end
   end
 
   always_ff @(posedge clk) begin
-    done_op <= res_op_copy_q;
+    done_op <= bank_op_q[bank_read_copy_q];
   end
 
 `ifndef SYNTHESIS

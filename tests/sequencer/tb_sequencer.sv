@@ -481,9 +481,9 @@ module tb_sequencer;
                port_queue[p].size());
     end
     $display("  replay busy %0b, pending clears %0d", u_seq.replay_busy, u_seq.pcq_occupancy);
-    $display("  drain order %0d, head operation %0d line %0d, slots %0d, result full %0b",
+    $display("  drain order %0d, head operation %0d line %0d, slots %0d, output banks full %02b",
              u_seq.u_drain.order_count_q, u_seq.u_drain.head_op, u_seq.u_drain.line_q,
-             u_seq.u_drain.slot_count_q, u_seq.u_drain.res_full_q);
+             u_seq.u_drain.slot_count_q, u_seq.u_drain.bank_full_q);
     for (int j = 0; j < 4; j++) begin
       $display("  job %0d: valid %0b operation %0d done %0b wait %0d", j, u_seq.u_jobs.valid_q[j],
                u_seq.u_jobs.op_q[j], u_seq.u_jobs.done_q[j], u_seq.u_jobs.wait_q[j]);
