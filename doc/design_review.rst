@@ -203,8 +203,8 @@ the sign-off command's bench group from commit ``810a2b2``. Model runs are
        R17). The sequencer's global route went from 64% of the partition
        over detailed capacity to 29% after the RAM groups, interleaved
        bundles and the outline (runs R15, R17).
-     - The sequencer misses setup at SS by 146.9 ps on extracted routes
-       (157.0 ps in sign-off on run R22). A register on its park write
+     - The sequencer misses setup at SS by 133.7 ps on extracted routes
+       (run R24; 157.0 ps in sign-off on run R22). A register on its park write
        path left 41% of it over routing capacity (run R19) and was taken
        out. The demand was split by connection (run R22): horizontal
        overflow is four times the vertical, most of it along the south
@@ -220,7 +220,7 @@ the sign-off command's bench group from commit ``810a2b2``. Model runs are
      - Bench run sensor gives 2 edges from alarm to pin. On the routed top
        (run R20) the raw alarm's 800 ps maximum delay to the first
        synchronizer flop is met at SS with 433.2 ps to spare, and with 485.6
-       ps in flat timing of run R23.
+       ps in flat timing of run R23 and with 542.8 ps in that of run R24.
      - none
    * - DR-10
      - ``make latency``: 11 edges at 16 lanes and 12 at 8, turnaround 3
@@ -232,9 +232,12 @@ the sign-off command's bench group from commit ``810a2b2``. Model runs are
        parasitics (run R23): every path from one partition into another
        meets setup at SS by 51.6 ps or more and hold at FF by 39.1 ps or
        more. With a buffer at every top port, the handler inputs meet
-       hold at FF by 28.7 ps (they missed by 20.8 ps in run R20).
-     - res_ready misses setup into the sequencer's drain by 140.7 ps at
-       SS (run R23).
+       hold at FF by 28.7 ps (they missed by 20.8 ps in run R20). In run
+       R24, after the result port got two output banks, hold is met
+       everywhere and res_ready into the sequencer is at -22.9 ps (from
+       -140.7 ps).
+     - Setup at SS misses by 94.4 ps from the sequencer's crossbar into
+       u_slice1 and by 22.9 ps on res_ready (run R24).
    * - R2-1
      - Bench run errors passes (broken final packet, issued and parked).
      - none
