@@ -15,6 +15,10 @@ tree. Overflow is from global route, in tracks over the capacity with 30%
 of each layer held back, or as the share of the die over 100%. DRC is the
 router's violation count.
 
+The file runs/signoff.csv is written by the sign-off command (``signoff
+run ... --record``) and holds the main figures of each level's last
+recorded whole run, which its record check compares against.
+
 ===  ==============  ==============  =========  =========  =========  ===========  =========  ========  ======================
 Run  Level           Stage           WNS (ps)   TNS (ns)   Hold       Overflow     DRC        Area um2  Record
 ===  ==============  ==============  =========  =========  =========  ===========  =========  ========  ======================
@@ -53,4 +57,9 @@ R23  rce_slice       routed, GDS     +1.5       0          +5.4                 
 R23  rce_top         routed, GDS     -137.9     -0.511     +11.6      0            92         857       r12_signoff_runs
 R23  all             flat timing     -167.1     see rec.   +5.9       n/a          n/a                  r12_signoff_runs
 R23  rce_top         sign-off        see rec.   see rec.   see rec.   n/a          see rec.             r12_signoff_runs
+R24  rce_slice       routed, GDS     +2.3       0          +4.7                    0          7,091     r13_grids_result_port
+R24  rce_sequencer   routed, GDS     -133.7     -61.0      +6.0       26.5% >100   0          23,952    r13_grids_result_port
+R24  rce_top         routed, GDS     -123.0     -4.5       +10.3      0            0          1,112     r13_grids_result_port
+R24  all             flat timing     -112.3     see rec.   +6.2       n/a          n/a                  r13_grids_result_port
+R24  rce_slice       sign-off        see rec.   see rec.   see rec.   n/a          see rec.             r13_grids_result_port
 ===  ==============  ==============  =========  =========  =========  ===========  =========  ========  ======================
