@@ -249,3 +249,22 @@ foreach bterm $edge_ports {
   $buffer setPlacementStatus PLACED
 }
 puts "place: $placed_in_channel port buffers fixed in the channels, [llength $edge_ports] beside edge pins"
+
+# Input buffers of the other ports
+# The placement stage buffers the remaining inputs, but timing repair may
+# remove such a buffer where the path has slack to spare: the clock stage
+# took the one of presetn, and sign-off's port buffer check failed (R25).
+# They are inserted here and kept from repair.
+buffer_ports -inputs
+set kept_buffers 0
+foreach bterm [$block getBTerms] {
+  if {[$bterm getIoType] ne "INPUT" || [$bterm getNet] eq "NULL"} continue
+  set iterms [[$bterm getNet] getITerms]
+  if {[llength $iterms] != 1} continue
+  set load [[lindex $iterms 0] getInst]
+  if {[[$load getMaster] isBlock] || [$load isDoNotTouch]} continue
+  if {![string match BUF* [[$load getMaster] getName]]} continue
+  $load setDoNotTouch 1
+  incr kept_buffers
+}
+puts "place: $kept_buffers input buffers kept from repair"
