@@ -65,7 +65,7 @@ FLOW_FLOORPLAN  := $(FLOW_COMMON) flow/lib/stage_floorplan.tcl flow/lib/partitio
 FLOW_PLACE      := $(FLOW_COMMON) flow/lib/stage_place.tcl flow/lib/scan.tcl flow/lib/partition.tcl
 FLOW_CTS        := $(FLOW_COMMON) flow/lib/stage_cts.tcl flow/lib/partition.tcl
 FLOW_ROUTE      := $(FLOW_COMMON) flow/lib/stage_route.tcl flow/lib/partition.tcl
-FLOW_ECO        := $(FLOW_COMMON) flow/lib/stage_eco.tcl flow/lib/partition.tcl
+FLOW_ECO        := $(FLOW_COMMON) flow/lib/stage_eco.tcl flow/lib/vt_swap.tcl flow/lib/partition.tcl
 FLOW_FINISH     := $(FLOW_COMMON) flow/lib/stage_finish.tcl flow/lib/partition.tcl
 FLOW_ABSTRACT   := $(FLOW_COMMON) flow/lib/stage_abstract.tcl flow/lib/partition.tcl
 

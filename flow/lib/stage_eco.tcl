@@ -42,5 +42,21 @@ report_tns -digits 1 >> $report/eco_before.txt
 # ----------------------------------------------------------------------------
 # Rounds of repair, routing and extraction, each undone if it loses
 repair_on_extraction 3 5 $platform_dir/rcx_patterns.rules $min_routing_layer $max_routing_layer
+
+# ----------------------------------------------------------------------------
+# SLVT swap on failing paths
+# ----------------------------------------------------------------------------
+# Repair above adds wires only where they pay, and leaves paths that are
+# short of faster cells rather than of buffers: the sequencer's mask count
+# missed by 113 ps at SS in sign-off on RVT and LVT full adders (R25). The
+# swap keeps 15 ps of hold at every pin it speeds up, and the SLVT share
+# under 30% of the specification's 35%.
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $build/$level.eco_swap.spef
+foreach view_corner $corners {
+  read_spef -corner $view_corner $build/$level.eco_swap.spef
+}
+source flow/lib/vt_swap.tcl
+swap_failing_paths_to_slvt 15 5 30 8
 report_route_drc $report/eco_drc.rpt
 write_db $build/$level.eco.odb
