@@ -6,16 +6,19 @@
 # Reads build/LEVEL/reports/final_summary.txt of each level. Negative setup
 # or hold slack, router violations, a partition's utilization over 62% and
 # an SLVT share over 35% fail, unless the pending list has the row named
-# below. A level without a summary fails unless the pending list has the
-# row "LEVEL_route".
+# below (for setup at SS, the setup or the output setup row, since the
+# flow's worst path may end at an output port, which sign-off judges apart).
+# A level without a summary fails unless the pending list has the row
+# "LEVEL_route".
 
 set -u
 pending=$1
 shift
 failures=0
 
+# listed KEY[|KEY...]
 listed() {
-  grep -q "^$1[[:space:]]" "$pending"
+  grep -Eq "^($1)[[:space:]]" "$pending"
 }
 
 # judge LEVEL KEY VALUE LIMIT SENSE TEXT
@@ -61,7 +64,7 @@ for level in "$@"; do
     fi
   done
 
-  [ -n "${value[setup_wns_slow]}" ] && judge "$level" "$level:slack:setup/func/SS" "${value[setup_wns_slow]}" 0 min "setup slack at SS (ps)"
+  [ -n "${value[setup_wns_slow]}" ] && judge "$level" "$level:slack:setup/func/SS|$level:slack:output_setup/func/SS" "${value[setup_wns_slow]}" 0 min "setup slack at SS (ps)"
   [ -n "${value[setup_wns_fast]}" ] && judge "$level" "$level:slack:setup/func/FF" "${value[setup_wns_fast]}" 0 min "setup slack at FF (ps)"
   [ -n "${value[hold_wns_slow]}" ]  && judge "$level" "$level:slack:hold/func/SS" "${value[hold_wns_slow]}" 0 min "hold slack at SS (ps)"
   [ -n "${value[hold_wns_fast]}" ]  && judge "$level" "$level:slack:hold/func/FF" "${value[hold_wns_fast]}" 0 min "hold slack at FF (ps)"

@@ -4,8 +4,9 @@
 # ============================================================================
 # Usage: scripts/check_flow_slack.sh PENDING LEVEL...
 # A level passes when its placed worst setup slack is not negative, or when
-# the pending list has a row "LEVEL:slack:setup/func/SS". A missing or
-# unreadable report fails.
+# the pending list has a row "LEVEL:slack:setup/func/SS" or, since the
+# flow's worst path may end at an output port, which sign-off judges apart,
+# "LEVEL:slack:output_setup/func/SS". A missing or unreadable report fails.
 
 set -u
 pending=$1
@@ -28,7 +29,7 @@ for level in "$@"; do
   fi
 
   if awk -v s="$slack" 'BEGIN { exit !(s < 0) }'; then
-    if grep -q "^$level:slack:setup/func/SS[[:space:]]" "$pending"; then
+    if grep -Eq "^$level:slack:(setup|output_setup)/func/SS[[:space:]]" "$pending"; then
       echo "open $level: placed slack $slack ps, listed in $pending"
     else
       echo "FAIL $level: placed slack $slack ps is not listed in $pending"
