@@ -5,6 +5,11 @@
 include = "signoff/rce_sequencer.limits.toml"
 design  = "designs/rce_sequencer.json"
 
+# The single-threaded clock and constraint audit at SS did not end within
+# its one-hour time-out on the sequencer's 150,000 cells (the slice's took
+# 41 minutes), so every time-out is tripled.
+patience = 3
+
 [files]
 synth = "build/rce_sequencer/rce_sequencer.synth.v"
 def   = "build/rce_sequencer/rce_sequencer.final.def"
