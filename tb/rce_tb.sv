@@ -1004,7 +1004,29 @@ module rce_tb;
     end
     $display("FIGURE lanes %0d", lanes);
     $display("FIGURE cycles %0d", cycle - start);
+
+    fp32_corners();
     expect_quiet_end("workload");
+  endtask
+
+  // Each corner pair fills a whole line, so that every lane adds it. Rank 0
+  // is stored and rank 1 added.
+  task automatic fp32_corners();
+    logic [31:0] stored;
+    logic [31:0] data;
+
+    for (int op = 0; op < (CORNER_CASES + 7) / 8; op++) begin
+      arm_op(op, 64'h3, 8, DT_FP32);
+      for (int l = 0; l < 8; l++) begin
+        corner_pair((8 * op + l) % CORNER_CASES, stored, data);
+        contrib[0][l] = {16{stored}};
+        contrib[1][l] = {16{data}};
+      end
+      expect_sum(op, 64'h3, 8, DT_FP32, 1'b0);
+      queue_packet(op % 4, op, 0, 8, DT_FP32, 0, 0, 0);
+      queue_packet((op + 1) % 4, op, 1, 8, DT_FP32, 0, 0, 0);
+    end
+    wait_traffic(5000, "FP32 corner pairs");
   endtask
 
   // ==========================================================================
@@ -1091,6 +1113,9 @@ module rce_tb;
     for (int p = 0; p < 4; p++) begin
       shared_job_case(p, 24 + 4 * p);
     end
+    for (int p = 0; p < 4; p++) begin
+      claimed_job_case(p, 24 + 5 * p);
+    end
 
     // Replays among ports at full rate
     replay_under_load(40, 0, 44);
@@ -1132,6 +1157,30 @@ module rce_tb;
     plan_operation(first_op + 2, 64'h1, 2, DT_FP32, 1, 0, port, 0);
     plan_operation(first_op + 3, 64'h1, 2, DT_INT32, 0, 0, port, 0);
     wait_cycles(300);
+    res_hold_low = 1'b0;
+    wait_traffic(2000, what);
+  endtask
+
+  // As above, with two 8-line results ahead of the waiting final packet, so
+  // that the result queue is full and the port's job is still held when the
+  // replay claims it. The replay must then take the job alone.
+  task automatic claimed_job_case(int port, int first_op);
+    string what;
+
+    what = $sformatf("replay claiming the held job of port %0d", port);
+    res_hold_low = 1'b1;
+    arm_op(first_op, 64'h3, 2, DT_FP32);
+    for (int i = 1; i < 5; i++) begin
+      arm_op(first_op + i, 64'h1, i < 3 ? 8 : 2, DT_INT32);
+    end
+    fill_contributions(64'h3, 2, DT_FP32, 0);
+    expect_sum(first_op, 64'h3, 2, DT_FP32, 1'b0);
+    queue_packet(port, first_op, 1, 2, DT_FP32, 0, 0, 0);
+    queue_packet((port + 1) % 4, first_op, 0, 2, DT_FP32, 0, 150, 0);
+    for (int i = 1; i < 5; i++) begin
+      plan_operation(first_op + i, 64'h1, i < 3 ? 8 : 2, DT_INT32, 0, 0, port, 0);
+    end
+    wait_cycles(400);
     res_hold_low = 1'b0;
     wait_traffic(2000, what);
   endtask

@@ -245,6 +245,65 @@ package rce_tb_pkg;
     return value;
   endfunction
 
+  // ==========================================================================
+  // FP32 corner pairs
+  // ==========================================================================
+  localparam int CANCEL_CASES = 254;
+  localparam int NEAR_CASES   = 39;
+  localparam int STICKY_CASES = 168;
+  localparam int CORNER_CASES = CANCEL_CASES + NEAR_CASES + STICKY_CASES;
+
+  // Pair k as the stored sum and the added contribution. Cancellations
+  // cover every exponent, so that the normalization limit of each is met
+  // with a result of one or a few units in the last place. Sticky cases put
+  // the lowest set bit of the smaller significand just past the round bit,
+  // where it alone decides a tie, once for every position of that bit.
+  function automatic void corner_pair(int k, output logic [31:0] stored, output logic [31:0] data);
+    logic [63:0] hash;
+    logic [22:0] fraction;
+    logic [23:0] lesser;
+    logic        sign;
+    int          exponent;
+    int          low;
+    int          variant;
+
+    hash = random_step(64'h2545F4914F6CDD1D ^ 64'(k + 1));
+    hash = random_step(hash);
+    sign = hash[40];
+
+    // Same exponent, one unit apart
+    if (k < CANCEL_CASES) begin
+      exponent = k + 1;
+      fraction = hash[22:0] & 23'h7FFFFE;
+      stored   = {sign, 8'(exponent), fraction};
+      data     = {~sign, 8'(exponent), fraction + 23'd1};
+      return;
+    end
+
+    // Exponents one apart, a few units left over
+    k -= CANCEL_CASES;
+    if (k < NEAR_CASES) begin
+      exponent = k + 2;
+      stored   = {sign, 8'(exponent), 23'd0};
+      data     = {~sign, 8'(exponent - 1), 23'h7FFFFF - 23'(k % 4)};
+      return;
+    end
+
+    // Sticky bit at distance low + 4, with both parities and signs, and the
+    // smaller operand on either side
+    k        -= NEAR_CASES;
+    low       = k / 8;
+    variant   = k % 8;
+    lesser    = 24'(hash[63:32]) & ~((24'd1 << (low + 4)) - 1);
+    lesser    = lesser | (24'd1 << (low + 3)) | (24'd1 << low) | 24'h800000;
+    exponent  = 100 + int'(hash[5:0]);
+    stored    = {sign, 8'(exponent + low + 4), 23'h400000 | 23'(variant % 2)};
+    data      = {sign ^ (variant / 2 % 2 == 1), 8'(exponent), lesser[22:0]};
+    if (variant >= 4) begin
+      {stored, data} = {data, stored};
+    end
+  endfunction
+
   function automatic int popcount64(logic [63:0] value);
     int count;
     count = 0;
