@@ -203,8 +203,10 @@ the sign-off command's bench group from commit ``810a2b2``. Model runs are
        R17). The sequencer's global route went from 64% of the partition
        over detailed capacity to 29% after the RAM groups, interleaved
        bundles and the outline (runs R15, R17).
-     - The sequencer misses setup at SS by 133.7 ps on extracted routes
-       (run R24; 157.0 ps in sign-off on run R22). A register on its park write
+     - The sequencer misses setup at SS by 106.3 ps on extracted routes
+       and by 110.4 ps in sign-off (run R25; 157.0 ps in sign-off on run
+       R22), after an SLVT swap on its failing paths that took its TNS from
+       -57.5 to -21.9 ns in the flow. A register on its park write
        path left 41% of it over routing capacity (run R19) and was taken
        out. The demand was split by connection (run R22): horizontal
        overflow is four times the vertical, most of it along the south
@@ -219,8 +221,9 @@ the sign-off command's bench group from commit ``810a2b2``. Model runs are
    * - DR-9
      - Bench run sensor gives 2 edges from alarm to pin. On the routed top
        (run R20) the raw alarm's 800 ps maximum delay to the first
-       synchronizer flop is met at SS with 433.2 ps to spare, and with 485.6
-       ps in flat timing of run R23 and with 542.8 ps in that of run R24.
+       synchronizer flop is met at SS with 433.2 ps to spare, and in flat
+       timing with 485.6 ps (run R23), 542.8 ps (run R24) and 333.6 ps
+       (run R25).
      - none
    * - DR-10
      - ``make latency``: 11 edges at 16 lanes and 12 at 8, turnaround 3
@@ -235,9 +238,11 @@ the sign-off command's bench group from commit ``810a2b2``. Model runs are
        hold at FF by 28.7 ps (they missed by 20.8 ps in run R20). In run
        R24, after the result port got two output banks, hold is met
        everywhere and res_ready into the sequencer is at -22.9 ps (from
-       -140.7 ps).
-     - Setup at SS misses by 94.4 ps from the sequencer's crossbar into
-       u_slice1 and by 22.9 ps on res_ready (run R24).
+       -140.7 ps). In run R25 the crossbar into u_slice1 meets setup at
+       SS (-94.4 ps in run R24).
+     - Setup at SS misses by 14.2 ps on res_ready into the sequencer and
+       by 0.5 ps from h1_data[489] into u_slice1, and hold at FF by 1.1 ps
+       on the alarm output (run R25).
    * - R2-1
      - Bench run errors passes (broken final packet, issued and parked).
      - none

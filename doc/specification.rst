@@ -349,7 +349,7 @@ Item                        Width x height   Source
 ==========================  ===============  =====================================
 Die                         832.9 x 166.3    5:1 strip, rounded up to a step
 Slice                       105.4 x 151.2    Routed cells and macros under 62%
-Sequencer                   343.9 x 151.2    Rest of the strip (52% at placement)
+Sequencer                   343.9 x 151.2    Rest of the strip (58.3% routed)
 Sensor bay                  36.3             Sensor, halo and APB block
 Control end                 6.9              West-edge pins and synchronizers
 East end                    3.5
@@ -375,7 +375,9 @@ that width (run R15) it came out at 62.5%, so it has one more step,
 105.408 um. The die is 5 x 166.32 = 831.6 um, rounded up to 832.9 um, and
 the sequencer takes what is left of it, 343.9 um, which keeps it under 62%
 and gives its crossbar room for wires (section 6.3). The partitions' placed utilization is checked against 62% in
-CI, and the routed figure is reported by the flow.
+CI, and the routed figure is reported by the flow. At RTL freeze the
+routed slice stands at 59.3% and the routed sequencer at 58.3% (run R25),
+so the outline holds.
 
 6.2 Slice
 ---------

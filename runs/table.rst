@@ -62,4 +62,11 @@ R24  rce_sequencer   routed, GDS     -133.7     -61.0      +6.0       26.5% >100
 R24  rce_top         routed, GDS     -123.0     -4.5       +10.3      0            0          1,112     r13_grids_result_port
 R24  all             flat timing     -112.3     see rec.   +6.2       n/a          n/a                  r13_grids_result_port
 R24  rce_slice       sign-off        see rec.   see rec.   see rec.   n/a          see rec.             r13_grids_result_port
+R24  rce_sequencer   sign-off        see rec.   see rec.   see rec.   n/a          see rec.             r14_sequencer_grid_whole_run
+R25  rce_sequencer   pin trial       -197.9     -150.0     +7.4       see rec.     0                    r14_sequencer_grid_whole_run
+R25  rce_sequencer   routed, GDS     -106.3     -21.4      +7.6       28.9% >100   0          24,188    r14_sequencer_grid_whole_run
+R25  rce_top         routed, GDS     -134.4     -6.5       +0.8       0            0          854       r14_sequencer_grid_whole_run
+R25  all             flat timing     -85.6      see rec.   -1.1       n/a          n/a                  r14_sequencer_grid_whole_run
+R25  rce_sequencer   sign-off        see rec.   see rec.   see rec.   n/a          see rec.             r14_sequencer_grid_whole_run
+R25  rce_top         sign-off        see rec.   see rec.   see rec.   n/a          see rec.             r14_sequencer_grid_whole_run
 ===  ==============  ==============  =========  =========  =========  ===========  =========  ========  ======================
