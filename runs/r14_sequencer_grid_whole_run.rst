@@ -178,8 +178,10 @@ Sequencer    lock, size, structure, design,  pass; gatesim 24 of 24; the DRC dec
              crossings, gatesim, power,
              macros, parasitics, corners,
              drc
-Sequencer    clocks, sdc, constrained,       not ended when the pass closed (patience = 3,
-             exceptions                      started at 03:34)
+Sequencer    clocks, sdc, constrained,       no verdict: stopped at the end of the pass; the
+             exceptions                      functional audit at SS had been through 2,565
+                                             of 6,018 ports in its second pass after 100
+                                             minutes, and the shift mode's had not started
 Top          slack                           open: output setup SS -73.3 ps at 36, minimum
                                              period at u_seq/clk -79.5 ps; setup SS and hold
                                              pass (hold +6.8 ps)
@@ -270,8 +272,10 @@ sequencer 99.9% and 99.0%, top 99.3% and 98.3%.
 Not run
 =======
 
-No whole run of R25 at any level: the sequencer's takes about three hours
-and its audit now up to three, and the top's cannot end on this machine
-(memory). The top's RTL group was tried again with sign-off 1.6d on R24
+No whole run of R25 at any level: the sequencer's took 2 h 40 min on R24
+without its audit, whose functional pass at SS alone looks to need about
+two and a half hours, and the top's cannot end on this machine (memory).
+The next try of the sequencer's audit wants the two modes side by side
+and a patience of at least 4. The top's RTL group was tried again with sign-off 1.6d on R24
 and stops at the same unescaped ``config``. The slice's layout is
 unchanged, so its whole run of R24 stands.
