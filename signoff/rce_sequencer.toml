@@ -7,8 +7,10 @@ design  = "designs/rce_sequencer.json"
 
 # The single-threaded clock and constraint audit at SS did not end within
 # its one-hour time-out on the sequencer's 150,000 cells (the slice's took
-# 41 minutes), so every time-out is tripled.
-patience = 3
+# 41 minutes). With three hours it had covered 2,565 of 6,018 ports in its
+# second pass after 100 minutes, so every time-out is made four times as
+# long.
+patience = 4
 
 [files]
 synth = "build/rce_sequencer/rce_sequencer.synth.v"
