@@ -150,8 +150,8 @@ The DRC deck ran on 112 of the die's 560 windows, as the command draws
 them. The mutant group caught 27 of 30 and 18 of 20 (control) with the
 bench of R24 and left the five survivors listed in record r13. The slice's audit had taken 41 minutes; the sequencer's, single
 threaded on 150,000 cells, wrote 13 MB of its 20 MB table in the hour.
-The sequencer's configuration now sets patience = 3, which triples every
-time-out.
+The sequencer's configuration then set patience = 3, which triples every
+time-out, and after the run on R25 (below) patience = 4.
 
 The row of runs/signoff.csv that the run wrote holds the R24 figures
 (setup -89.7 ps, hold +1.0 ps, 87.7 mW), so a whole run on R25 will be
@@ -276,6 +276,6 @@ No whole run of R25 at any level: the sequencer's took 2 h 40 min on R24
 without its audit, whose functional pass at SS alone looks to need about
 two and a half hours, and the top's cannot end on this machine (memory).
 The next try of the sequencer's audit wants the two modes side by side
-and a patience of at least 4. The top's RTL group was tried again with sign-off 1.6d on R24
+and a patience of at least 4, which the configuration now sets. The top's RTL group was tried again with sign-off 1.6d on R24
 and stops at the same unescaped ``config``. The slice's layout is
 unchanged, so its whole run of R24 stands.
