@@ -23,9 +23,15 @@ proc late_route_options {} {
 }
 
 # Rounds of repair on extracted wires, each routed, extracted and kept only
-# if it gains
-proc repair_on_extraction {rounds hold_margin rules bottom_layer top_layer} {
-  repair_routed_timing -rounds $rounds -hold_margin $hold_margin \
+# if it gains. With every_gain, a round is kept for any gain, further rounds
+# follow, and a narrow miss at the end gets shorter late nets and moved
+# clocks at late registers; without it the router keeps a round only if it
+# closes timing or gains 0.2 % of the period, which ended the sequencer's
+# repair before its first round (R25).
+proc repair_on_extraction {rounds hold_margin rules bottom_layer top_layer {every_gain 0}} {
+  set options {}
+  if {$every_gain} { lappend options -all_gains -more_rounds }
+  repair_routed_timing -rounds $rounds -hold_margin $hold_margin {*}$options \
     -extract_args [list -ext_model_file $rules] \
     -route_args [list -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer]
 }

@@ -39,3 +39,9 @@ prove_level = EQ_LEVEL=$(1) EQ_SOURCES="$(2)" EQ_BOXES="$(3)" EQ_CLOCKS="$(4)" \
   EQ_NETLIST=$(5) EQ_STAGES=$(6) EQ_RUN=$(7) EQ_FAULT="$(8)" \
   EQ_LIBERTY="$(EQ_LIBERTY)" EQ_CONSTANTS="$(EQ_CONSTANTS)" EQ_REMOVED_PORTS="$(EQ_REMOVED_PORTS)" \
   EQ_THREADS=$(FLOW_THREADS) EQ_BUDGET=$(EQ_BUDGET) tools/equivalence.sh
+
+# $(call prove_step,LEVEL,GOLDEN_NETLIST,NETLIST,CLOCKS,RUN_DIR[,FAULT])
+# A level's final netlist against its placed one, register by register
+prove_step = EQ_LEVEL=$(1) EQ_GOLDEN_NETLIST=$(2) EQ_NETLIST=$(3) EQ_CLOCKS="$(4)" \
+  EQ_RUN=$(5) EQ_FAULT="$(6)" EQ_LIBERTY="$(EQ_LIBERTY)" EQ_CONSTANTS="$(EQ_CONSTANTS)" \
+  EQ_THREADS=$(FLOW_THREADS) EQ_BUDGET=$(EQ_BUDGET) tools/equivalence_step.sh
