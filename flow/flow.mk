@@ -32,6 +32,11 @@ rce_slice_EQ_NETLIST     := final
 rce_sequencer_EQ_NETLIST := final
 rce_top_EQ_NETLIST       := final
 
+# The sequencer's clock gates are split into copies ahead of its clock tree
+# (flow/lib/clock_gates.tcl). Its RTL is proved against the placed netlist,
+# and the placed netlist against the final one, register by register.
+rce_sequencer_EQ_STEP := placed
+
 # Database that a partition's views come from
 rce_slice_VIEW_SOURCE     := final
 rce_sequencer_VIEW_SOURCE := final
@@ -63,7 +68,7 @@ FLOW_COMMON     := flow/lib/platform.tcl flow/lib/open_level.tcl $(LAYOUT_HOOKS)
 FLOW_FLOORPLAN  := $(FLOW_COMMON) flow/lib/stage_floorplan.tcl flow/lib/partition.tcl \
                    flow/lib/pins.tcl flow/lib/power_grid.tcl flow/lib/scan.tcl
 FLOW_PLACE      := $(FLOW_COMMON) flow/lib/stage_place.tcl flow/lib/scan.tcl flow/lib/partition.tcl
-FLOW_CTS        := $(FLOW_COMMON) flow/lib/stage_cts.tcl flow/lib/partition.tcl
+FLOW_CTS        := $(FLOW_COMMON) flow/lib/stage_cts.tcl flow/lib/clock_gates.tcl flow/lib/partition.tcl
 FLOW_ROUTE      := $(FLOW_COMMON) flow/lib/stage_route.tcl flow/lib/partition.tcl
 FLOW_ECO        := $(FLOW_COMMON) flow/lib/stage_eco.tcl flow/lib/vt_swap.tcl flow/lib/partition.tcl
 FLOW_FINISH     := $(FLOW_COMMON) flow/lib/stage_finish.tcl flow/lib/partition.tcl
@@ -264,19 +269,33 @@ $$($(1)_DIR)/$(1).placed.v: $$($(1)_DIR)/$(1).placed.odb flow/lib/stage_netlist.
 
 # Equivalence of the placed netlist with the RTL. The hints come from the
 # synthesis run that made the netlist, so its netlist is in the stamp too.
-$$($(1)_DIR)/eq/proof.stamp: $$($(1)_DIR)/$(1).$$($(1)_EQ_NETLIST).v flow-force
+$(1)_EQ_PROVED := $$(or $$($(1)_EQ_STEP),$$($(1)_EQ_NETLIST))
+
+$$($(1)_DIR)/eq/proof.stamp: $$($(1)_DIR)/$(1).$$($(1)_EQ_PROVED).v flow-force
 	$$(call content_stamp,$$@,$$< $$($(1)_DIR)/$(1).synth.v $$($(1)_RTL) tools/equivalence.sh \
 	  flow/lib/platform.tcl,$$(EQ_CONSTANTS) $$(EQ_REMOVED_PORTS) $$($(1)_CLOCKS) $$(EQ_BUDGET))
 
 $$($(1)_DIR)/eq/proof/passed: $$($(1)_DIR)/eq/proof.stamp
 	@rm -f $$@
-	$$(call run_stage,$$($(1)_DIR)/logs/equivalence.log,$$(call prove_level,$(1),$$($(1)_RTL),$$(EQ_MACROS) $$($(1)_BOXES),$$($(1)_CLOCKS),$$($(1)_DIR)/$(1).$$($(1)_EQ_NETLIST).v,$$($(1)_DIR)/eq/stages,$$($(1)_DIR)/eq/proof))
+	$$(call run_stage,$$($(1)_DIR)/logs/equivalence.log,$$(call prove_level,$(1),$$($(1)_RTL),$$(EQ_MACROS) $$($(1)_BOXES),$$($(1)_CLOCKS),$$($(1)_DIR)/$(1).$$($(1)_EQ_PROVED).v,$$($(1)_DIR)/eq/stages,$$($(1)_DIR)/eq/proof))
 	@cat $$($(1)_DIR)/eq/proof/result.txt
 	@touch $$@
 
+# The final netlist against the step's netlist
+$$($(1)_DIR)/eq/step.stamp: $$($(1)_DIR)/$(1).$$($(1)_EQ_NETLIST).v $$($(1)_DIR)/$(1).$$($(1)_EQ_STEP).v flow-force
+	$$(call content_stamp,$$@,$$($(1)_DIR)/$(1).$$($(1)_EQ_NETLIST).v $$($(1)_DIR)/$(1).$$($(1)_EQ_STEP).v \
+	  tools/equivalence_step.sh flow/lib/platform.tcl,$$(EQ_CONSTANTS) $$($(1)_CLOCKS) $$(EQ_BUDGET))
+
+$$($(1)_DIR)/eq/step/passed: $$($(1)_DIR)/eq/step.stamp
+	@rm -f $$@
+	$$(call run_stage,$$($(1)_DIR)/logs/equivalence_step.log,$$(call prove_step,$(1),$$($(1)_DIR)/$(1).$$($(1)_EQ_STEP).v,$$($(1)_DIR)/$(1).$$($(1)_EQ_NETLIST).v,$$($(1)_CLOCKS),$$($(1)_DIR)/eq/step))
+	@cat $$($(1)_DIR)/eq/step/result.txt
+	@touch $$@
+
 # The same proof on a copy with one output inverted, which must fail
-equivalence-fault-$(1): $$($(1)_DIR)/$(1).$$($(1)_EQ_NETLIST).v
-	$$(call run_stage,$$($(1)_DIR)/logs/equivalence_fault.log,$$(call prove_level,$(1),$$($(1)_RTL),$$(EQ_MACROS) $$($(1)_BOXES),$$($(1)_CLOCKS),$$($(1)_DIR)/$(1).$$($(1)_EQ_NETLIST).v,$$($(1)_DIR)/eq/stages,$$($(1)_DIR)/eq/fault,$$($(1)_FAULT)))
+# With a step, the fault is put into the final netlist of the second proof.
+equivalence-fault-$(1): $$($(1)_DIR)/$(1).$$($(1)_EQ_NETLIST).v $$(if $$($(1)_EQ_STEP),$$($(1)_DIR)/$(1).$$($(1)_EQ_STEP).v)
+	$$(call run_stage,$$($(1)_DIR)/logs/equivalence_fault.log,$$(if $$($(1)_EQ_STEP),$$(call prove_step,$(1),$$($(1)_DIR)/$(1).$$($(1)_EQ_STEP).v,$$($(1)_DIR)/$(1).$$($(1)_EQ_NETLIST).v,$$($(1)_CLOCKS),$$($(1)_DIR)/eq/fault,$$($(1)_FAULT)),$$(call prove_level,$(1),$$($(1)_RTL),$$(EQ_MACROS) $$($(1)_BOXES),$$($(1)_CLOCKS),$$($(1)_DIR)/$(1).$$($(1)_EQ_NETLIST).v,$$($(1)_DIR)/eq/stages,$$($(1)_DIR)/eq/fault,$$($(1)_FAULT))))
 	@cat $$($(1)_DIR)/eq/fault/result.txt
 
 # Floorplan and scan check of the placed level
@@ -302,7 +321,7 @@ gds-$(1): $$($(1)_DIR)/$(1).gds
 abstract-$(1): $$($(1)_DIR)/$(1).lef
 picture-$(1): doc/images/$(1).png
 netlist-$(1): $$($(1)_DIR)/$(1).placed.v
-equivalence-$(1): $$($(1)_DIR)/eq/proof/passed
+equivalence-$(1): $$($(1)_DIR)/eq/proof/passed $$(if $$($(1)_EQ_STEP),$$($(1)_DIR)/eq/step/passed)
 endef
 
 $(foreach level,$(FLOW_LEVELS),$(eval $(call level_rules,$(level))))

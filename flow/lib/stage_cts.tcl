@@ -35,6 +35,14 @@ if {[info exists sram_clock_pins]} {
 puts "cts: [llength $sram_clocks] SRAM clock pins off the tree"
 
 # ----------------------------------------------------------------------------
+# Clock gates split by place
+# ----------------------------------------------------------------------------
+if {[info exists clock_gate_max_sinks]} {
+  source flow/lib/clock_gates.tcl
+  split_clock_gates $clock_gate_pattern $clock_gate_master $clock_gate_max_sinks
+}
+
+# ----------------------------------------------------------------------------
 # Keep-out under edge pins
 # ----------------------------------------------------------------------------
 # Edge pins on M2 reach 0.3 um into the rows, where a cell's own M2 shapes

@@ -38,10 +38,33 @@ foreach view_corner $corners {
 report_tns -digits 1 >> $report/eco_before.txt
 
 # ----------------------------------------------------------------------------
+# Port cells
+# ----------------------------------------------------------------------------
+# The cells at the ports stay as the earlier stages left them, because the
+# level's views and the top's budgets count on them. Repair on any gain had
+# cut the sequencer's edge inputs west_beat[414] and [387] down to INVx1,
+# and the top then broke its slew limit at those pins.
+set port_cells 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[[$inst getMaster] isBlock] || [$inst isDoNotTouch]} continue
+    $inst setDoNotTouch 1
+    incr port_cells
+  }
+}
+puts "eco: $port_cells port cells kept"
+
+# ----------------------------------------------------------------------------
 # Repair on extracted wires
 # ----------------------------------------------------------------------------
-# Rounds of repair, routing and extraction, each undone if it loses
-repair_on_extraction 3 5 $platform_dir/rcx_patterns.rules $min_routing_layer $max_routing_layer
+# Rounds of repair, routing and extraction, each undone if it loses. A
+# level's setup may ask for rounds on any gain (eco_every_gain).
+if {![info exists eco_every_gain]} { set eco_every_gain 0 }
+repair_on_extraction 3 5 $platform_dir/rcx_patterns.rules $min_routing_layer $max_routing_layer \
+  $eco_every_gain
 
 # ----------------------------------------------------------------------------
 # SLVT swap on failing paths
@@ -58,5 +81,6 @@ foreach view_corner $corners {
 }
 source flow/lib/vt_swap.tcl
 swap_failing_paths_to_slvt 15 5 30 8
+swap_slow_drivers_to_slvt 290
 report_route_drc $report/eco_drc.rpt
 write_db $build/$level.eco.odb

@@ -6,8 +6,9 @@
 # new routing. Cells are swapped on the worst path to each failing endpoint,
 # from the launching register to the endpoint, the clock network excluded.
 # A cell whose pins on the path have less than hold_margin of hold slack at
-# any corner is left alone, and a round that takes hold below its start or
-# below hold_floor is undone.
+# any corner is left alone. Where a round takes hold below its start or
+# below hold_floor, its swaps on the failing hold paths are undone, and the
+# whole round if hold is still short.
 
 proc vt_faster_master {master} {
   if {![regexp {^(.*)_ASAP7_75t_(L|R)$} [$master getName] -> base]} {
@@ -113,6 +114,36 @@ proc swap_failing_paths_to_slvt {hold_margin hold_floor max_share rounds} {
       $inst swapMaster $faster
     }
     if {![llength $undo]} break
+
+    # Swaps in series can take more hold than each pin's margin. Those on
+    # the hold paths that fall under the limit go back first, and the whole
+    # round only if that is not enough.
+    set swapped [dict create]
+    foreach item $undo {
+      dict set swapped [[lindex $item 0] getName] [lindex $item 1]
+    }
+    for {set pass 1} {$pass <= 5 && [sta::worst_slack_cmd min] * 1e12 < $hold_limit} {incr pass} {
+      set restored 0
+      foreach path_end [find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 \
+          -slack_max $hold_limit] {
+        foreach pin [[$path_end path] pins] {
+          set name [get_full_name $pin]
+          set split [string last / $name]
+          if {$split < 0} continue
+          set inst_name [string range $name 0 [expr {$split - 1}]]
+          if {![dict exists $swapped $inst_name]} continue
+          [$block findInst $inst_name] swapMaster [dict get $swapped $inst_name]
+          dict unset swapped $inst_name
+          incr restored
+        }
+      }
+      puts "eco: SLVT swap, round $round, $restored cells back on hold paths"
+      if {!$restored} break
+    }
+    set undo [lmap item $undo {
+      if {![dict exists $swapped [[lindex $item 0] getName]]} continue
+      set item
+    }]
     if {[sta::worst_slack_cmd min] * 1e12 < $hold_limit} {
       foreach item $undo {
         lassign $item inst master
@@ -121,6 +152,7 @@ proc swap_failing_paths_to_slvt {hold_margin hold_floor max_share rounds} {
       puts "eco: SLVT swap, round $round undone, it took hold below [format %.1f $hold_limit] ps"
       break
     }
+    if {![llength $undo]} break
     incr swapped_total [llength $undo]
     set share [vt_slvt_share $block]
     puts "eco: SLVT swap, round $round, [llength $path_ends] failing endpoints, [llength $undo] cells,\
@@ -128,4 +160,37 @@ proc swap_failing_paths_to_slvt {hold_margin hold_floor max_share rounds} {
     if {$share >= $max_share} break
   }
   puts "eco: SLVT swap, $swapped_total cells swapped"
+}
+
+# Drivers of nets whose slew is within the margin of the limit go to SLVT,
+# since sign-off's extraction reads some slews a few ps over the flow's
+# (the sequencer's test enable buffers of the split clock gates, 324 ps
+# against 320 in R26). The constraints are read again by the next stage.
+proc swap_slow_drivers_to_slvt {slew_limit} {
+  set block [ord::get_db_block]
+  set_max_transition $slew_limit [current_design]
+  with_output_to_variable report { report_check_types -max_slew -violators }
+  set drivers {}
+  foreach line [split $report "\n"] {
+    if {![regexp {^(\S+)\s+[-\d.]+\s+[-\d.]+\s+-[\d.]+\s+\(VIOLATED\)} $line -> name]} continue
+    set split [string last / $name]
+    if {$split < 0} continue
+    set inst [$block findInst [string range $name 0 [expr {$split - 1}]]]
+    if {$inst eq "NULL"} continue
+    set iterm [$inst findITerm [string range $name [expr {$split + 1}] end]]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
+    set output [[$iterm getNet] getFirstOutput]
+    if {$output eq "NULL"} continue
+    dict set drivers [[$output getInst] getName] 1
+  }
+  set swapped 0
+  foreach name [dict keys $drivers] {
+    set inst [$block findInst $name]
+    if {[$inst isDoNotTouch] || [[$inst getMaster] isBlock]} continue
+    set faster [vt_faster_master [$inst getMaster]]
+    if {$faster eq ""} continue
+    $inst swapMaster $faster
+    incr swapped
+  }
+  puts "eco: [dict size $drivers] drivers of nets over $slew_limit ps, $swapped on a faster threshold"
 }

@@ -26,3 +26,10 @@ set sram_clock_buffer BUFx8_ASAP7_75t_L
 # Repair margins after the tree
 set cts_setup_margin 10
 set cts_hold_margin  10
+
+# Clock gates split into copies of at most 70 sinks on SLVT cells, so that
+# a queue entry's gate (531 flops) takes its clock about 110 ps ahead of the
+# mean arrival rather than 230 ps, and its enable setup is 25 ps shorter
+set clock_gate_pattern   ICG*
+set clock_gate_master    ICGx2_ASAP7_75t_SL
+set clock_gate_max_sinks 70

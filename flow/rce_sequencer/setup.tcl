@@ -30,3 +30,8 @@ set middle_channel     14.04
 # Scan: every flop, in as many chains as there are scan_in ports
 set scan_clocks {}
 set scan_chains {}
+
+# Repair on extracted wires keeps rounds for any gain. The router's default
+# gain threshold made no round at -128.8 ps (R25); with it the sequencer
+# reached -67.3 ps in sign-off's timing of the same routes.
+set eco_every_gain 1
