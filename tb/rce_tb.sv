@@ -614,6 +614,7 @@ module rce_tb;
   bit          response_slverr  = 1'b0;
   int          response_waits   = 0;
   bit          response_aborted = 1'b0;
+  logic        slverr_before    = 1'b0;
 
   task automatic apb_transfer(input bit write, input logic [11:0] addr, input logic [31:0] wdata,
                               output logic [31:0] rdata, output bit slverr, output int waits,
@@ -652,6 +653,7 @@ module rce_tb;
       apb_wdata  <= request_wdata;
       @(posedge pclk);
       apb_enable <= 1'b1;
+      slverr_before = apb_slverr;
       forever begin
         @(posedge pclk);
         if (presetn !== 1'b1) begin
@@ -666,6 +668,15 @@ module rce_tb;
           end
           break;
         end
+
+        // apb_slverr counts only with apb_ready, and APB advises keeping it
+        // low otherwise. A slave may hold its last response, so only a rise
+        // in a wait state is flagged.
+        if (apb_slverr === 1'b1 && slverr_before !== 1'b1) begin
+          fail($sformatf("apb_slverr rose in wait state %0d of an access to %h", response_waits + 1,
+                         request_addr));
+        end
+        slverr_before = apb_slverr;
         response_waits++;
         if (response_waits >= 400) begin
           fail($sformatf("APB access to %h has waited 400 pclk cycles", request_addr));
@@ -1613,6 +1624,24 @@ module rce_tb;
       clear_burst(op, 4'b1111, 0);
       clear_burst(op, 4'b0110, 0);
     end
+
+    // Three and four ranks taken at once from a count of ten or more
+    clear_burst(55, 4'b0111, 1, 8);
+    clear_burst(55, 4'b1111, 1, 8);
+    clear_burst(55, 4'b0111, 1, 24);
+
+    // Row reads after a break and after a dropped head. Keep the break cases
+    // ahead of the drop cases on each port: in the other order the drop cases
+    // were seen to miss the back-to-back row reads.
+    for (int p = 0; p < 4; p++) begin
+      for (int sent = 1; sent < 4; sent++) begin
+        park_after_break(p, sent);
+      end
+      for (int delay = 0; delay < 4; delay++) begin
+        row_after_drop(p, delay);
+      end
+    end
+
     restart_cases();
     long_drop_cases();
     rank_range_cases();
@@ -1628,8 +1657,8 @@ module rce_tb;
   // Ranks 1 upwards park, one on each chosen port, and then break in the same
   // cycle, so several ranks leave the set at once. Ports 0 and 3 are one
   // station further out, and with lead 1 their breaking beats go a cycle
-  // early to meet the others.
-  task automatic clear_burst(int op, logic [3:0] ports, int lead);
+  // early to meet the others. Spare ranks above them stay in the set.
+  task automatic clear_burst(int op, logic [3:0] ports, int lead, int spare = 0);
     logic [63:0] mask;
     int          count;
     int          rank;
@@ -1639,8 +1668,9 @@ module rce_tb;
     for (int p = 0; p < 4; p++) begin
       count += int'(ports[p]);
     end
-    what = $sformatf("%0d parked ranks of op %0d broken together, ports %b lead %0d", count, op, ports, lead);
-    mask = (64'd1 << (count + 2)) - 1;
+    what = $sformatf("%0d parked ranks of op %0d broken together, ports %b lead %0d spare %0d", count, op,
+                     ports, lead, spare);
+    mask = (64'd1 << (count + 2 + spare)) - 1;
     arm_op(op, mask, 2, DT_INT32);
     fill_contributions(mask, 2, DT_INT32, 0);
     expect_sum(op, mask, 2, DT_INT32, 1'b1);
@@ -1656,11 +1686,13 @@ module rce_tb;
     end
     settle(500, what);
     expect_errors(2 * count, 32'h06, 32'h0, 32'h0, what);
-    expect_op_status(op, '1, status_word(STATE_ARMED, 1, 0, 2), what);
+    expect_op_status(op, '1, status_word(STATE_ARMED, 1, 0, 2 + spare), what);
 
-    // Rank 0 and the last rank complete the op, failed
+    // Rank 0 and the ranks above the broken ones complete the op, failed
     queue_packet(1, op, 0, 2, DT_INT32, 0, 0, 0);
-    queue_packet(2, op, count + 1, 2, DT_INT32, 0, 0, 0);
+    for (int r = count + 1; r < count + 2 + spare; r++) begin
+      queue_packet(2, op, r, 2, DT_INT32, 0, 0, 0);
+    end
     wait_traffic(1000, what);
     clear_errors();
   endtask
@@ -1684,6 +1716,65 @@ module rce_tb;
     end
     wait_traffic(2000, "rank sent again after a break on its head");
     expect_errors(16, 32'h12, 32'h0, 32'h0, "rank sent again after a break on its head");
+    clear_errors();
+  endtask
+
+  // Rank 0 of op 10 breaks after a few lines on the head of rank 5 of op 11,
+  // which must park. The port asked for the row of op 10 as its packet
+  // started, and op 11 must be judged on its own row, in which rank 5 is
+  // set, never on a row of op 10, where it is not.
+  task automatic park_after_break(int port, int sent);
+    string what;
+
+    what = $sformatf("rank 5 of op 11 after a break after %0d lines on port %0d", sent, port);
+    arm_op(10, 64'h3, 4, DT_INT32);
+    arm_op(11, 64'h21, 1, DT_INT32);
+    fill_contributions(64'h3, 4, DT_INT32, 0);
+    expect_sum(10, 64'h3, 4, DT_INT32, 1'b1);
+    for (int l = 0; l < sent; l++) begin
+      queue_beat(port, make_desc(10, 0, l, 0, DT_INT32), contrib[0][l], 0, 0);
+    end
+    queue_packet((port + 2) % 4, 10, 1, 4, DT_INT32, 0, 200, 0);
+
+    fill_contributions(64'h21, 1, DT_INT32, 0);
+    expect_sum(11, 64'h21, 1, DT_INT32, 1'b0);
+    queue_packet(port, 11, 5, 1, DT_INT32, 0, 0, 0);
+    settle(500, what);
+    expect_errors(1, 32'h02, err_last_word(E_SEQUENCE, 10, 0, port), 32'h7FFFF, what);
+    reg_expect(REG_PARK_USED, 32'h3F, 32'h1, {what, " PARK_USED"});
+
+    queue_packet((port + 1) % 4, 11, 0, 1, DT_INT32, 0, 0, 0);
+    wait_traffic(1000, what);
+    clear_errors();
+  endtask
+
+  // A one-beat copy of rank 0 of op 10, which the next port is summing, is
+  // dropped as a duplicate, and rank 0 of op 11 follows right behind it. Both
+  // heads ask for their op's row in consecutive cycles. The end of op 11's
+  // packet must take its next expected rank from the row of op 11, where it
+  // is 2, never from that of op 10, where it would be 1.
+  task automatic row_after_drop(int port, int delay);
+    string what;
+    int    other;
+
+    what  = $sformatf("rank 0 of op 11 behind a dropped duplicate on port %0d, delay %0d", port, delay);
+    other = (port + 1) % 4;
+    arm_op(10, 64'h3, 8, DT_INT32);
+    arm_op(11, 64'h5, 1, DT_INT32);
+    fill_contributions(64'h3, 8, DT_INT32, 0);
+    expect_sum(10, 64'h3, 8, DT_INT32, 1'b0);
+    for (int l = 0; l < 8; l++) begin
+      queue_beat(other, make_desc(10, 0, l, l == 7, DT_INT32), contrib[0][l], l == 0 ? 0 : 30, 0);
+    end
+    queue_packet(other, 10, 1, 8, DT_INT32, 0, 0, 0);
+    queue_beat(port, make_desc(10, 0, 0, 1, DT_INT32), random_line(), 20 + delay, 0);
+
+    fill_contributions(64'h5, 1, DT_INT32, 0);
+    expect_sum(11, 64'h5, 1, DT_INT32, 1'b0);
+    queue_packet(port, 11, 0, 1, DT_INT32, 0, 0, 0);
+    queue_packet(port, 11, 2, 1, DT_INT32, 0, 0, 0);
+    wait_traffic(2000, what);
+    expect_errors(1, 32'h20, err_last_word(E_DUPLICATE, 10, 0, port), 32'h7FFFF, what);
     clear_errors();
   endtask
 
