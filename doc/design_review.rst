@@ -203,10 +203,10 @@ the sign-off command's bench group from commit ``810a2b2``. Model runs are
        R17). The sequencer's global route went from 64% of the partition
        over detailed capacity to 29% after the RAM groups, interleaved
        bundles and the outline (runs R15, R17).
-     - The sequencer misses setup at SS by 106.3 ps on extracted routes
-       and by 110.4 ps in sign-off (run R25; 157.0 ps in sign-off on run
-       R22), after an SLVT swap on its failing paths that took its TNS from
-       -57.5 to -21.9 ns in the flow. A register on its park write
+     - The sequencer misses setup at SS by 63.2 ps on extracted routes
+       and by 62.7 ps in sign-off (run R26; 110.4 ps on run R25, 157.0 ps
+       on run R22), after its clock gates were split by place and its
+       repair on extracted routes kept rounds for any gain. A register on its park write
        path left 41% of it over routing capacity (run R19) and was taken
        out. The demand was split by connection (run R22): horizontal
        overflow is four times the vertical, most of it along the south
@@ -222,8 +222,8 @@ the sign-off command's bench group from commit ``810a2b2``. Model runs are
      - Bench run sensor gives 2 edges from alarm to pin. On the routed top
        (run R20) the raw alarm's 800 ps maximum delay to the first
        synchronizer flop is met at SS with 433.2 ps to spare, and in flat
-       timing with 485.6 ps (run R23), 542.8 ps (run R24) and 333.6 ps
-       (run R25).
+       timing with 485.6 ps (run R23), 542.8 ps (run R24), 333.6 ps
+       (run R25) and 399.1 ps (run R26).
      - none
    * - DR-10
      - ``make latency``: 11 edges at 16 lanes and 12 at 8, turnaround 3
@@ -239,10 +239,12 @@ the sign-off command's bench group from commit ``810a2b2``. Model runs are
        R24, after the result port got two output banks, hold is met
        everywhere and res_ready into the sequencer is at -22.9 ps (from
        -140.7 ps). In run R25 the crossbar into u_slice1 meets setup at
-       SS (-94.4 ps in run R24).
-     - Setup at SS misses by 14.2 ps on res_ready into the sequencer and
-       by 0.5 ps from h1_data[489] into u_slice1, and hold at FF by 1.1 ps
-       on the alarm output (run R25).
+       SS (-94.4 ps in run R24). In run R26 every path from one partition
+       into another and every handler input meets setup and hold, and hold
+       is met at FF (+8.6 ps).
+     - Setup at SS misses by 50.3 ps on res_ready into the sequencer's
+       result valid, a path inside the sequencer (run R26; -14.2 ps on
+       run R25).
    * - R2-1
      - Bench run errors passes (broken final packet, issued and parked).
      - none

@@ -244,8 +244,11 @@ output delay. Toward the sequencer the split is 0.60 ns outside the slice
 and 0.35 ns outside the sequencer. A slice drives those bundles straight
 from registers, while the sequencer's queues gate their entry clocks with
 the arriving beat's valid, and a clock gate takes its clock about 100 ps
-ahead of the registers it feeds. The budgets are given in the following
-table.
+ahead of the registers it feeds. A queue entry's gate feeds 531 flops, so
+the flow splits it into copies of at most 70 flops on SLVT cells, which
+take their clock 110 to 150 ps ahead of the mean arrival (run R26; 227 ps
+with one gate), and these enables are still the sequencer's worst paths.
+The budgets are given in the following table.
 
 ===================================  ===========  ===========  ===========================
 Item                                 Even (ns)    To the       Note
@@ -376,7 +379,7 @@ that width (run R15) it came out at 62.5%, so it has one more step,
 the sequencer takes what is left of it, 343.9 um, which keeps it under 62%
 and gives its crossbar room for wires (section 6.3). The partitions' placed utilization is checked against 62% in
 CI, and the routed figure is reported by the flow. At RTL freeze the
-routed slice stands at 59.3% and the routed sequencer at 58.3% (run R25),
+routed slice stands at 59.3% and the routed sequencer at 59.2% (run R26),
 so the outline holds.
 
 6.2 Slice

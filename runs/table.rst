@@ -13,7 +13,8 @@ layout tool's estimate at the stage reached (extracted parasitics once
 routed). Hold is the worst at SS or FF and is not judged before the clock
 tree. Overflow is from global route, in tracks over the capacity with 30%
 of each layer held back, or as the share of the die over 100%. DRC is the
-router's violation count.
+router's violation count. Runs T1 to T4 are trials of one record, each
+signed off alone for slack.
 
 The file runs/signoff.csv is written by the sign-off command (``signoff
 run ... --record``) and holds the main figures of each level's last
@@ -69,4 +70,13 @@ R25  rce_top         routed, GDS     -134.4     -6.5       +0.8       0         
 R25  all             flat timing     -85.6      see rec.   -1.1       n/a          n/a                  r14_sequencer_grid_whole_run
 R25  rce_sequencer   sign-off        see rec.   see rec.   see rec.   n/a          see rec.             r14_sequencer_grid_whole_run
 R25  rce_top         sign-off        see rec.   see rec.   see rec.   n/a          see rec.             r14_sequencer_grid_whole_run
+R25  rce_sequencer   whole sign-off  see rec.   see rec.   see rec.   n/a          see rec.             r15_sequencer_clock_gates
+T1   rce_sequencer   sign-off        -67.3      -6.3       +3.8       n/a          see rec.             r15_sequencer_clock_gates
+T3   rce_sequencer   sign-off        -38.0      -3.2       +4.9       n/a          see rec.             r15_sequencer_clock_gates
+T4   rce_sequencer   sign-off        -51.8      -7.1       +6.9       n/a          see rec.             r15_sequencer_clock_gates
+R26  rce_sequencer   routed, GDS     -63.2      -16.0      +8.6       28.4% >100   0          24,676    r15_sequencer_clock_gates
+R26  rce_top         routed, GDS     -67.1      -0.1       +10.7      0            0                    r15_sequencer_clock_gates
+R26  all             flat timing     -50.3      see rec.   +8.6       n/a          n/a                  r15_sequencer_clock_gates
+R26  rce_sequencer   sign-off        -62.7      -5.1       +7.8       n/a          see rec.             r15_sequencer_clock_gates
+R26  rce_top         sign-off        -89.6      -0.3       +10.7      n/a          see rec.             r15_sequencer_clock_gates
 ===  ==============  ==============  =========  =========  =========  ===========  =========  ========  ======================
