@@ -123,6 +123,7 @@ Sequencer, sign-off setup at SS             -110.4 ps at 373,      -62.7 ps at 3
 Sequencer, sign-off output setup at SS      -57.9 ps at 88         -7.5 ps at 4
 Sequencer, sign-off hold                    +5.5 ps                +7.8 ps
 Sequencer, electrical                       pass                   one pin 324 ps (320)
+Sequencer, IR drop VDD / VSS                0.457 / 0.426%         0.550 / 0.579%
 Sequencer, utilization, SLVT share          58.3%, 18.9%           59.2%, 18.9%
 Top, sign-off setup at SS                   met                    -89.6 ps at 29
                                                                    (res_ready into u_seq)
@@ -160,8 +161,14 @@ path 263 ps against 296 ps) and the path inside about 23 ps longer, while
 the top's tree still reaches u_seq/clk at 246 ps (237 ps on R25). Flat
 timing reads the same path at -50.3 ps.
 
+The IR drop of R26 is over the 0.5% limit at one spot alone: eight VDD
+pins and five VSS pins of the top row at x = 176.5 to 177.9 um, where a
+clock buffer of the SRAMs and repair buffers of the split gates now stand
+(3.85 mV and 4.05 mV). The grid was not changed for it in this run.
+
 On the R26 layout the sequencer passes the lock, size, structure, design,
-grid, equiv, placement and LVS groups run alone, and the top
+grid, equiv, placement, LVS, crossings, corners, macros, power and
+gate-level (24 of 24) groups run alone, and the top
 passes lock, size, structure, design, equiv and placement. Equivalence:
 the sequencer's RTL against its placed netlist in 29 s and the placed
 against the routed netlist in 4 s, the slice and the top as before, all
@@ -169,6 +176,44 @@ equivalent. The top's draw of mutants caught 28 of 30 and 19 of 20; a
 last check of the errors run catches its survivor 4 on the netlist bench
 of that draw, and the draw was not run again. The sequencer's draw is
 unchanged (28 of 30, 18 of 20).
+
+Testbench against the mutant survivors
+======================================
+
+Three checks were added to the top-level testbench for the survivors of
+the top's draw in record r14. Each was first seen to fail on a hand-made
+copy of its mutant, and all 12 runs pass (29.8 s of run time on a loaded
+machine; the errors run grew from 28,712 to 60,149 cycles).
+
+* No rise of apb_slverr in a wait state of an APB transfer
+  (rce_apb_block.sv:254).
+* Three clear bursts on operation 55 in which three or four ranks leave
+  in one cycle, checked through OP_STATUS (rce_op_table.sv:260).
+* In the errors run, on every port, break cases followed by a dropped
+  one-beat duplicate of the expected rank with a one-line packet of
+  another operation right behind it, whose result and OP_STATUS show a row
+  read for the wrong operation (rce_row_copy.sv:95). The break cases must
+  come first; in the other order no seed caught the mutant.
+
+The top's draw, run before the last of these checks, caught 28 of 30 and
+19 of 20 and left 4, 27 and 93. Survivor 4 is caught on that draw's netlist
+bench with the final testbench; the draw itself was not run again. The
+sequencer's draw with the final testbench is unchanged (survivors 14, 29,
+92 and 95). The following survivors were argued, from the RTL and from
+runs with the mutant switched in, to change nothing at the ports. The
+argument is reasoning, not a proof.
+
+* rce_sensor_if.sv:64 (27): bit 4 of the sensor's config pin reaches only
+  the sensor, whose model ignores it, and SNS_CONFIG reads back the APB
+  block's copy.
+* rce_sensor_if.sv:53 (93): the settings word is taken at every sns_clk
+  edge instead of on the strobe, so the sensor sees the same values a few
+  sns_clk cycles sooner. The interface bounds that delay only from above.
+* rce_fixup.sv:120 (92): the fix-up drops out of active after every active
+  cycle and picks the lowest waiting operation again a cycle later. It
+  writes the same expected ranks about a cycle later each time (the
+  commands run moved by 88 cycles with the same outcome), and no rule
+  bounds that recovery time.
 
 Not run
 =======
@@ -178,8 +223,10 @@ then ended by the out-of-memory killer 2 h 47 min in, while the audit of
 its clocks and constraints ran for both modes side by side
 (``runs/excerpts/rce_sequencer_r25_signoff_ended.txt``). The trial runs of
 this record and a testbench build beside it had taken the memory. The
-audit had been through the first pass over all 6,018 ports and about a
-third of the second, so a whole run alone should end in about five hours.
+audit's processes, left running without the command, had been through the
+first pass over all 6,018 ports and about a third of the second 95
+minutes after they started, when they were stopped, so a whole run alone
+should end in about four hours.
 Its record step did not run, and ``runs/signoff.csv`` keeps the R24 row.
 
 The top's groups other than slack, electrical and routing were started on
