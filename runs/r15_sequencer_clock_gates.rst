@@ -47,6 +47,8 @@ Fixes
   because the views and the top's budgets count on them.
 * The SLVT swap undoes only the swaps on hold paths that fall under its
   limit, and the whole round only if hold is still short.
+* After the swap, drivers of nets within 30 ps of the 320 ps slew limit in
+  the flow's timing go to SLVT (four nets on R26, three swapped).
 
 Trials
 ======
@@ -62,7 +64,7 @@ R25    none                                      -110.4 at 373,   -57.9 at 88   
                                                  TNS -7.4 ns
 T1     repair on any gain                        -67.3 at 360,    -10.7 at 21     +3.8
                                                  TNS -6.3 ns
-T2     T1 and the router's high effort in        -121.6 in the    not run         
+T2     T1 and the router's high effort in        -121.6 in the    not run         n/a
        every stage                               flow, dropped
 T3     T1 and gates split at 70 sinks on SLVT    -38.0 at 252,    -18.8 at 19     +4.9
                                                  TNS -3.2 ns
@@ -109,9 +111,13 @@ output buffer turned into an inverter fails.
 Results
 =======
 
-R26 is T3 with the fixes above, rebuilt by the flow from synthesis (the
-slice again byte for byte as on R24). Its figures are given in the
-following table, with R25 beside them.
+R26 is T3 with the later fixes above, rebuilt by the flow from synthesis
+(the slice again byte for byte as on R24). Those fixes moved the copies
+and left the port cells in place, and the repair and the swap then ended
+24.7 ps short of T3 in sign-off's setup, though 11 ps better on the
+outputs, which shows how far the outcome moves with small changes of the
+placement. The figures of R26 are given in the following table, with R25
+beside them.
 
 ==========================================  =====================  =====================
 Item                                        R25                    R26
