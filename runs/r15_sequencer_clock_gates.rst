@@ -173,8 +173,8 @@ clock buffer of the SRAMs and repair buffers of the split gates now stand
 (3.85 mV and 4.05 mV). The grid was not changed for it in this run.
 
 On the R26 layout the sequencer passes the lock, size, structure, design,
-grid, equiv, placement, LVS, crossings, corners, macros, power and
-gate-level (24 of 24) groups run alone, and the top
+grid, equiv, placement, LVS, DRC, crossings, corners, parasitics, macros,
+power, gate-level (24 of 24) and routing groups run alone, and the top
 passes lock, size, structure, design, equiv and placement. Equivalence:
 the sequencer's RTL against its placed netlist in 29 s and the placed
 against the routed netlist in 4 s, the slice and the top as before, all
