@@ -178,10 +178,8 @@ power, gate-level (24 of 24) and routing groups run alone, and the top
 passes lock, size, structure, design, equiv and placement. Equivalence:
 the sequencer's RTL against its placed netlist in 29 s and the placed
 against the routed netlist in 4 s, the slice and the top as before, all
-equivalent. The top's draw of mutants caught 28 of 30 and 19 of 20; a
-last check of the errors run catches its survivor 4 on the netlist bench
-of that draw, and the draw was not run again. The sequencer's draw is
-unchanged (28 of 30, 18 of 20).
+equivalent. ``.ci/run`` passed at commit 7961adb in 98 minutes and its
+flow rebuilt all three R26 layouts byte for byte.
 
 Testbench against the mutant survivors
 ======================================
@@ -201,11 +199,11 @@ machine; the errors run grew from 28,712 to 60,149 cycles).
   read for the wrong operation (rce_row_copy.sv:95). The break cases must
   come first; in the other order no seed caught the mutant.
 
-The top's draw, run before the last of these checks, caught 28 of 30 and
-19 of 20 and left 4, 27 and 93. Survivor 4 is caught on that draw's netlist
-bench with the final testbench; the draw itself was not run again. The
-sequencer's draw with the final testbench is unchanged (survivors 14, 29,
-92 and 95). The following survivors were argued, from the RTL and from
+A trial draw of the top, run before the last of these checks, caught 28
+of 30 and 19 of 20 and left 4, 27 and 93. In CI at commit 7961adb, with
+the final testbench, the top's draw caught 29 of 30 and 19 of 20 and left
+27 and 93; the slice's draw is unchanged (30 of 30, 17 of 20) and so is
+the sequencer's (28 of 30, 18 of 20; survivors 14, 29, 92 and 95). The following survivors were argued, from the RTL and from
 runs with the mutant switched in, to change nothing at the ports. The
 argument is reasoning, not a proof.
 
