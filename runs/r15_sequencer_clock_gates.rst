@@ -238,7 +238,8 @@ R26 three times. The first was stopped once its own process held 12 GB,
 to keep the machine's memory. The second passed crossings and was then
 ended by the out-of-memory killer with its own process at 18.4 GB, beside
 CI. The third, alone on the machine (LVS, IR drop, grid, macros,
-parasitics and corners), had not ended when this record was closed, so
-those groups of the R26 top have no verdict here. No
+parasitics and corners), passed grid (11 of 11) and was stopped at
+landing after 27 minutes, so the other five groups of the R26 top have no
+verdict here. No
 whole run of either level was made on R26. The top's whole run was not
 tried again (memory, record r12).
