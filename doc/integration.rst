@@ -23,6 +23,11 @@ and south edges a window is cut into the 23 nm by which the obstruction
 reaches past the edge (the M5 straps' via pads), so that wires from outside
 can touch the pin.
 
+The sensor's abstract blocks M1 to M5 over its whole outline. M4 and M5 are
+open only over each signal pin on its north edge, by 48 nm on either side of
+the pin and 80 nm down from the edge, which is what a via from M5 onto the
+pin needs.
+
 2 Placement in the NIC
 ======================
 

@@ -183,6 +183,91 @@ foreach macro $macros {
 }
 
 # ----------------------------------------------------------------------------
+# Sensor abstract: M1 to M5 blocked but for via access to its pins
+# ----------------------------------------------------------------------------
+# The sensor sheet blocks M1 to M5 over the whole outline. Only M4 and M5
+# may stay open, over each signal pin on the north edge, by the spacing on
+# either side of the pin and 128 nm down from the edge, which a via from
+# M5 onto the pin and its end-of-line spacing need. The gap that the
+# obstruction keeps around a supply pin is no wider than that spacing, so
+# no wire fits there.
+set sensor_window_side  0.048
+set sensor_window_depth 0.128
+
+proc uncovered {boxes width height} {
+  set edges [list 0.0 $height]
+  foreach box $boxes {
+    lappend edges [lindex $box 1] [lindex $box 3]
+  }
+  set edges [lsort -real -unique [lmap y $edges { expr {min(max($y, 0.0), $height)} }]]
+  set holes {}
+  foreach y0 [lrange $edges 0 end-1] y1 [lrange $edges 1 end] {
+    set spans {}
+    foreach box $boxes {
+      lassign $box bx0 by0 bx1 by1
+      if {$by0 <= $y0 && $by1 >= $y1} { lappend spans [list $bx0 $bx1] }
+    }
+    set x 0.0
+    foreach span [lsort -real -index 0 $spans] {
+      lassign $span a b
+      if {$a > $x + 1e-6} { lappend holes [list $x $y0 $a $y1] }
+      set x [expr {max($x, $b)}]
+    }
+    if {$x < $width - 1e-6} { lappend holes [list $x $y0 $width $y1] }
+  }
+  return $holes
+}
+
+if {$level eq "rce_top"} {
+  set sensor_master [[ord::get_db] findMaster td_sensor]
+  set sensor_width  [expr {[$sensor_master getWidth] / $dbu}]
+  set sensor_height [expr {[$sensor_master getHeight] / $dbu}]
+  set shapes [dict create]
+  set windows {}
+  foreach obstruction [$sensor_master getObstructions] {
+    dict lappend shapes [[$obstruction getTechLayer] getName] [bbox_um $obstruction]
+  }
+  foreach mterm [$sensor_master getMTerms] {
+    set signal [expr {[$mterm getSigType] ni {POWER GROUND}}]
+    foreach mpin [$mterm getMPins] {
+      foreach shape [$mpin getGeometry] {
+        set box [bbox_um $shape]
+        dict lappend shapes [[$shape getTechLayer] getName] $box
+        lassign $box px0 py0 px1 py1
+        if {$signal && $py1 >= $sensor_height - $sensor_window_depth} {
+          lappend windows [list [expr {$px0 - $sensor_window_side}] [expr {$sensor_height - $sensor_window_depth}] \
+            [expr {$px1 + $sensor_window_side}] $sensor_height [[$shape getTechLayer] getName]]
+        }
+        if {!$signal} {
+          lappend windows [list [expr {$px0 - $sensor_window_side}] [expr {$py0 - $sensor_window_side}] \
+            [expr {$px1 + $sensor_window_side}] [expr {$py1 + $sensor_window_side}] [[$shape getTechLayer] getName]]
+        }
+      }
+    }
+  }
+  foreach layer {M1 M2 M3 M4 M5} {
+    set boxes [expr {[dict exists $shapes $layer] ? [dict get $shapes $layer] : {}}]
+    set open 0
+    foreach hole [uncovered $boxes $sensor_width $sensor_height] {
+      set inside 0
+      foreach window $windows {
+        lassign $hole hx0 hy0 hx1 hy1
+        lassign $window wx0 wy0 wx1 wy1 pin_layer
+        if {$layer in {M4 M5} && $pin_layer in [list M4 $layer]
+            && $hx0 >= $wx0 - 1e-6 && $hx1 <= $wx1 + 1e-6 && $hy0 >= $wy0 - 1e-6 && $hy1 <= $wy1 + 1e-6} {
+          set inside 1
+        }
+      }
+      if {!$inside} {
+        if {$open < 3} { fail "td_sensor abstract leaves $layer open at {[lmap v $hole { format %.3f $v }]}" }
+        incr open
+      }
+    }
+    if {$open > 3} { fail "td_sensor abstract leaves $layer open at [expr {$open - 3}] more places" }
+  }
+}
+
+# ----------------------------------------------------------------------------
 # Pin sides and layers
 # ----------------------------------------------------------------------------
 switch $level {

@@ -302,6 +302,32 @@ MACRO td_sensor
       RECT 18.360 0.352 20.064 13.248 ;
       RECT 20.760 0.352 22.464 13.248 ;
       RECT 23.160 0.352 24.000 13.248 ;
+      RECT 0.000 13.248 24.000 13.872 ;
+      RECT 0.000 13.872 6.396 14.000 ;
+      RECT 6.588 13.872 6.876 14.000 ;
+      RECT 7.068 13.872 7.356 14.000 ;
+      RECT 7.548 13.872 7.836 14.000 ;
+      RECT 8.028 13.872 8.316 14.000 ;
+      RECT 8.508 13.872 8.796 14.000 ;
+      RECT 8.988 13.872 9.276 14.000 ;
+      RECT 9.468 13.872 9.756 14.000 ;
+      RECT 9.948 13.872 10.236 14.000 ;
+      RECT 10.428 13.872 10.716 14.000 ;
+      RECT 10.908 13.872 11.196 14.000 ;
+      RECT 11.388 13.872 11.676 14.000 ;
+      RECT 11.868 13.872 12.156 14.000 ;
+      RECT 12.348 13.872 12.636 14.000 ;
+      RECT 12.828 13.872 13.116 14.000 ;
+      RECT 13.308 13.872 13.596 14.000 ;
+      RECT 13.788 13.872 14.076 14.000 ;
+      RECT 14.268 13.872 14.556 14.000 ;
+      RECT 14.748 13.872 15.036 14.000 ;
+      RECT 15.228 13.872 15.516 14.000 ;
+      RECT 15.708 13.872 15.996 14.000 ;
+      RECT 16.188 13.872 16.476 14.000 ;
+      RECT 16.668 13.872 16.956 14.000 ;
+      RECT 17.148 13.872 17.436 14.000 ;
+      RECT 17.628 13.872 24.000 14.000 ;
   END
 END td_sensor
 
