@@ -124,6 +124,6 @@ ci-flow:
 	$(MAKE) -j1 flow-results equivalence latency reset-check netlist scan-shift x-reset
 
 help:
-	@echo "targets: ci bench unit model model-test synth floorplan place abstract pictures"
+	@echo "targets: ci bench unit model model-test synth floorplan place abstract handoff pictures"
 	@echo "         check-floorplan signoff-quick signoff-early equivalence latency reset-check"
 	@echo "         scan-shift x-reset scan-shift-fault x-reset-fault"

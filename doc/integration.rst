@@ -23,6 +23,14 @@ and south edges a window is cut into the 23 nm by which the obstruction
 reaches past the edge (the M5 straps' via pads), so that wires from outside
 can touch the pin.
 
+The views of every level are written from its routed database, one corner
+in each session, the partitions' first, because the top's views read them.
+``make handoff`` builds every level and gathers the GDS, the abstract, the
+Liberty views, the netlist, the parasitics of each corner and the
+constraints of each mode of every level, with the sensor's views, in
+``build/handoff``. Its constraints hold the port delays as numbers, measured
+against each level's mean clock arrival at SS.
+
 The sensor's abstract blocks M1 to M5 over its whole outline. M4 and M5 are
 open only over each signal pin on its north edge, by 48 nm on either side of
 the pin and 80 nm down from the edge, which is what a via from M5 onto the

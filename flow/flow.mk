@@ -9,6 +9,7 @@ endif
 FLOW_LEVELS     := rce_slice rce_sequencer rce_top
 FLOW_PARTITIONS := rce_slice rce_sequencer
 FLOW_CORNERS    := slow fast typical
+FLOW_MODES      := func shift
 FLOW_THREADS    ?= 6
 FLOW_BUILD      ?= build
 
@@ -37,9 +38,10 @@ rce_top_EQ_NETLIST       := final
 # and the placed netlist against the final one, register by register.
 rce_sequencer_EQ_STEP := placed
 
-# Database that a partition's views come from
+# Database that a level's views come from
 rce_slice_VIEW_SOURCE     := final
 rce_sequencer_VIEW_SOURCE := final
+rce_top_VIEW_SOURCE       := final
 
 rce_slice_PICTURE     := 500
 rce_sequencer_PICTURE := 700
@@ -229,10 +231,10 @@ $$($(1)_DIR)/$(1).gds: $$($(1)_DIR)/gds.stamp
 	  --allow-empty '$$(or $$($(1)_GDS_ALLOW_EMPTY),$$(GDS_ALLOW_EMPTY))' --out $$@)
 
 # Abstract LEF and a timing view for each corner of the finished level, each
-# in a session of its own
+# in a session of its own. The top's views read its blocks' views.
 $$($(1)_DIR)/abstract.stamp: $$($(1)_DIR)/$(1).$$($(1)_VIEW_SOURCE).odb flow-force
 	$$(call content_stamp,$$@,$$< $$(if $$(filter final,$$($(1)_VIEW_SOURCE)),$$(foreach corner,$$(FLOW_CORNERS),$$($(1)_DIR)/$(1).$$(corner).spef)) \
-	  $$(FLOW_ABSTRACT) flow/$(1)/setup.tcl constraints/$(1).func.sdc $$($(1)_SDC),$$(layout_version) $$(FLOW_CORNERS) $$($(1)_VIEW_SOURCE))
+	  $$(FLOW_ABSTRACT) flow/$(1)/setup.tcl constraints/$(1).func.sdc $$($(1)_SDC) $(if $(filter rce_top,$(1)),$$(TOP_BLOCK_VIEWS)),$$(layout_version) $$(FLOW_CORNERS) $$($(1)_VIEW_SOURCE))
 
 $$($(1)_DIR)/$(1).lef: $$($(1)_DIR)/abstract.stamp
 	@rm -f $$@ $$(foreach corner,$$(FLOW_CORNERS),$$($(1)_DIR)/$(1).$$(corner).lib)
@@ -241,6 +243,12 @@ $$($(1)_DIR)/$(1).lef: $$($(1)_DIR)/abstract.stamp
 	$$(call write_views,$(1),typical)
 
 $$(foreach corner,$$(FLOW_CORNERS),$$($(1)_DIR)/$(1).$$(corner).lib): $$($(1)_DIR)/$(1).lef
+
+# Constraints of each mode with the port budgets resolved, for the hand-off
+$$($(1)_DIR)/$(1).%.sdc: $$($(1)_DIR)/$(1).final.odb constraints/$(1).%.sdc flow/lib/stage_constraints.tcl
+	@rm -f $$@
+	$$(call run_stage,$$($(1)_DIR)/logs/constraints_$$*.log,FLOW_LEVEL=$(1) FLOW_BUILD=$$($(1)_DIR) FLOW_THREADS=$$(FLOW_THREADS) \
+	  FLOW_MODE=$$* FLOW_SDC=$$@ $$(call layout,flow/lib/stage_constraints.tcl))
 
 # Picture of the level's last stage, drawn by OpenROAD from the DEF, then
 # scaled and cut to 16 colours, which keeps it under about 100 kB
@@ -308,7 +316,7 @@ check-floorplan-$(1): $$($(1)_DIR)/$(1).placed.odb
 
 .PHONY: synth-$(1) floorplan-$(1) place-$(1) abstract-$(1) picture-$(1) check-floorplan-$(1) \
         netlist-$(1) equivalence-$(1) equivalence-fault-$(1) congestion-$(1) \
-        cts-$(1) route-$(1) eco-$(1) finish-$(1) gds-$(1)
+        cts-$(1) route-$(1) eco-$(1) finish-$(1) gds-$(1) constraints-$(1)
 congestion-$(1): $$($(1)_DIR)/reports/groute_congestion.rpt
 synth-$(1): $$($(1)_DIR)/$(1).synth.v
 floorplan-$(1): $$($(1)_DIR)/$(1).floorplan.odb
@@ -319,6 +327,7 @@ eco-$(1): $$($(1)_DIR)/$(1).eco.odb
 finish-$(1): $$($(1)_DIR)/$(1).final.odb
 gds-$(1): $$($(1)_DIR)/$(1).gds
 abstract-$(1): $$($(1)_DIR)/$(1).lef
+constraints-$(1): $$(foreach mode,$$(FLOW_MODES),$$($(1)_DIR)/$(1).$$(mode).sdc)
 picture-$(1): doc/images/$(1).png
 netlist-$(1): $$($(1)_DIR)/$(1).placed.v
 equivalence-$(1): $$($(1)_DIR)/eq/proof/passed $$(if $$($(1)_EQ_STEP),$$($(1)_DIR)/eq/step/passed)
@@ -330,7 +339,7 @@ $(foreach level,$(FLOW_LEVELS),$(eval $(call level_rules,$(level))))
 # Whole flow
 # ----------------------------------------------------------------------------
 .PHONY: synth floorplan place abstract pictures check-floorplan netlist equivalence \
-        equivalence-fault congestion cts route finish gds
+        equivalence-fault congestion cts route finish gds constraints handoff
 synth:           $(foreach level,$(FLOW_LEVELS),synth-$(level))
 floorplan:       $(foreach level,$(FLOW_LEVELS),floorplan-$(level))
 place:           $(foreach level,$(FLOW_LEVELS),place-$(level))
@@ -338,10 +347,31 @@ cts:             $(foreach level,$(FLOW_LEVELS),cts-$(level))
 route:           $(foreach level,$(FLOW_LEVELS),route-$(level))
 finish:          $(foreach level,$(FLOW_LEVELS),finish-$(level))
 gds:             $(foreach level,$(FLOW_LEVELS),gds-$(level))
-abstract:        $(foreach level,$(FLOW_PARTITIONS),abstract-$(level))
+abstract:        $(foreach level,$(FLOW_LEVELS),abstract-$(level))
 pictures:        $(foreach level,$(FLOW_LEVELS),picture-$(level))
+constraints:     $(foreach level,$(FLOW_LEVELS),constraints-$(level))
 check-floorplan: $(foreach level,$(FLOW_LEVELS),check-floorplan-$(level))
 netlist:         $(foreach level,$(FLOW_LEVELS),netlist-$(level))
 equivalence:     $(foreach level,$(FLOW_LEVELS),equivalence-$(level))
 equivalence-fault: $(foreach level,$(FLOW_LEVELS),equivalence-fault-$(level))
 congestion:      $(foreach level,$(FLOW_LEVELS),congestion-$(level))
+
+# ----------------------------------------------------------------------------
+# Hand-off
+# ----------------------------------------------------------------------------
+# GDS, abstract, Liberty at each corner, netlist, parasitics and the
+# constraints of each mode of every level, with the sensor's views, in one
+# folder for the NIC top
+HANDOFF_DIR ?= $(FLOW_BUILD)/handoff
+
+handoff: gds abstract constraints
+	@rm -rf $(HANDOFF_DIR)
+	@for level in $(FLOW_LEVELS); do \
+	  mkdir -p $(HANDOFF_DIR)/$$level; \
+	  cp $(FLOW_BUILD)/$$level/$$level.gds $(FLOW_BUILD)/$$level/$$level.lef $(FLOW_BUILD)/$$level/$$level.final.v \
+	    $(foreach corner,$(FLOW_CORNERS),$(FLOW_BUILD)/$$level/$$level.$(corner).lib $(FLOW_BUILD)/$$level/$$level.$(corner).spef) \
+	    $(foreach mode,$(FLOW_MODES),$(FLOW_BUILD)/$$level/$$level.$(mode).sdc) $(HANDOFF_DIR)/$$level || exit 1; \
+	done
+	@mkdir -p $(HANDOFF_DIR)/td_sensor
+	@cp $(SENSOR_VIEWS) $(HANDOFF_DIR)/td_sensor
+	@ls $(HANDOFF_DIR)/*
