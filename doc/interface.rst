@@ -199,13 +199,12 @@ by the first rule below that applies.
 ==  ====================================================  =====================
 
 A packet that is summed clears its rank from the set when its last beat is
-summed. When heads of one operation reach the order check in the same
-cycle, a replay goes first and then the ports in increasing number, and a
-later head of the same rank is then a duplicate. A head that must be parked
-while the park buffer is full waits at
-its port and is judged again in every cycle. A head of the operation's
-final packet waits until the result buffers can take its lines. A waiting
-head blocks its port only.
+summed. When copies of one rank arrive on several ports, any one of them
+can be summed, and the others are dropped as DUPLICATE, or as RANK once the
+summed copy has ended. A head that must be parked while the park buffer is
+full waits at its port and is judged again in every cycle. A head of the
+operation's final packet waits until the result buffers can take its lines.
+A waiting head blocks its port only.
 
 5.3 Park and replay
 -------------------
@@ -220,13 +219,14 @@ all its beats have arrived. Parking changes no result.
 Every beat after a head is checked against the head: same operation and
 rank, line one more than the previous beat's, and ``last`` set exactly when
 the line is ``L-1``, where ``L`` is the operation's line count. A beat that
-fails this check ends its packet. The ended packet's rank is removed from
-the set, the operation is marked failed, error SEQUENCE is recorded, and
-the failing beat is judged as a new head. Lines already summed keep the
-partial sum.
+fails this check ends its packet, whether that packet is being summed or
+parked. The ended packet's rank is removed from the set, the operation is
+marked failed, error SEQUENCE is recorded with the ended packet's operation
+and rank and the failing beat's port, and the failing beat is judged as a
+new head. Lines already summed keep the partial sum.
 
-The head itself is checked for ``last`` too. A head of an operation with
-``L`` above 1 that has ``last`` set is summed or parked as rule 7 or 8
+The head itself is checked for ``last`` too. A head with ``last`` set for
+``L`` above 1, or clear for ``L`` of 1, is summed or parked as rule 7 or 8
 says, and its packet then ends as above.
 
 A dropped packet is discarded beat by beat. The drop ends after a beat with
@@ -241,7 +241,11 @@ present design sends zeros).
 DISARM removes every parked packet of the operation and records error
 REMOVED for each. A packet of the operation that is being summed or parked
 is discarded from that point, and error REMOVED is recorded for it. The
-result of a disarmed operation is never sent.
+source of REMOVED is 4 for a parked packet, complete or still arriving, and
+the port for a packet being summed. A head that waits at its port, for the
+park buffer or for the result buffers, is not yet being summed or parked. It
+is judged again after the DISARM, so it is dropped as NOT_ARMED while the
+operation is not armed. The result of a disarmed operation is never sent.
 
 The error kinds are listed in the following table. The code is the bit
 number in ``ERR_FLAGS`` and the kind field of ``ERR_LAST``.
@@ -269,7 +273,8 @@ until it is transferred. An operation's lines leave in order, line 0 to
 in the order in which they complete. Two operations that complete in the
 same cycle leave in either order. While ``res_ready`` is 0 the combiner
 keeps summing until its result buffers are full, and then final packets
-wait at their heads.
+wait at their heads. How many results are held, and which waiting final head
+goes on first, are not specified.
 
 7 Registers
 ===========
@@ -281,7 +286,7 @@ Every register is 32 bits wide at a word address. A transfer starts in its
 setup phase, at the first ``pclk`` edge with ``apb_sel`` high and no transfer
 under way; the access phase follows by the APB protocol, so ``apb_enable`` is
 not read. Registers of the APB domain answer with no wait state. Registers of the core are reached through
-a clock-domain crossing and answer after a few ``pclk`` cycles. While the
+a clock-domain crossing and answer with at most six wait states. While the
 core is in reset, or has not yet left it, an access to a core register ends
 at once with ``apb_slverr`` and has no effect. An access to an unlisted
 address ends with ``apb_slverr``. A write to a read-only register is
@@ -325,9 +330,10 @@ Address  Name             Type   Domain  Fields
                                          arrived since ``presetn``
 =======  ===============  =====  ======  ==========================================
 
-All fields reset to 0, but ``CAPABILITY``. A failed flag is cleared when its
-operation is armed. ``OP_STATUS`` reports expected rank 0 and no ranks to be
-summed for an operation that is not armed.
+All fields reset to 0, but ``CAPABILITY``. Bits outside the listed fields
+read 0 and ignore writes. A failed flag is cleared when its operation is
+armed. ``OP_STATUS`` reports expected rank 0 and no ranks to be summed for
+an operation that is not armed.
 
 7.3 Setup sequence
 ------------------
@@ -357,8 +363,10 @@ state, and is valid 0.40 ns after that edge.
 -----------------
 
 Each reset is asserted asynchronously and released synchronously inside the
-combiner. Every clock must run while its reset is asserted. The minimum
-lengths are given in the following table.
+combiner. Every clock must run while its reset is asserted. ``pclk`` and
+``sns_clk`` may stop while their own resets are deasserted. The core goes on
+summing and sending results without ``pclk``, and APB accesses go on without
+``sns_clk``. The minimum lengths are given in the following table.
 
 =============  ================================================================
 Reset          Minimum time asserted
@@ -383,7 +391,10 @@ A reset of one domain alone has the following effects.
   ``hN_ready`` rises at most 24 cycles after ``rst_n`` rises.
 * ``presetn`` clears the APB domain's registers and ends an APB access in
   progress. A core command that had already crossed to the core is carried
-  out. Operations and traffic go on.
+  out. Operations and traffic go on. An access whose setup phase falls in
+  the first two cycles of ``pclk`` after ``presetn`` rises takes up to two
+  more wait states, because the APB block leaves reset through a
+  synchronizer.
 * ``sns_rst_n`` clears the sensor interface, which then sends enable 0 to
   the sensor until the APB domain's settings reach it again.
 
