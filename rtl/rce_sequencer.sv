@@ -97,6 +97,10 @@ module rce_sequencer
   logic [PORTS-1:0][BEAT_W-1:DATA_W] head_stored_next;
   logic [PORTS-1:0][BEAT_W-1:DATA_W] next_stored_next;
   logic [PORTS-1:0]              credit;
+  logic [PORTS-1:0]              head_stale_next;
+  logic [PORTS-1:0]              next_stale_next;
+  logic                          arm_valid;
+  logic [OP_W-1:0]               arm_op;
 
   assign in_valid = {east_pass_valid, east_beat_valid, west_beat_valid, west_pass_valid};
   assign in_beat  = {east_pass, east_beat, west_beat, west_pass};
@@ -117,6 +121,10 @@ module rce_sequencer
       .next_from_input  (next_from_input[p]),
       .head_stored_next (head_stored_next[p]),
       .next_stored_next (next_stored_next[p]),
+      .arm_valid        (arm_valid),
+      .arm_op           (arm_op),
+      .head_stale_next  (head_stale_next[p]),
+      .next_stale_next  (next_stale_next[p]),
       .credit     (credit[p])
     );
   end
@@ -165,8 +173,6 @@ module rce_sequencer
   logic [CLEARS-1:0]             clear_early;
   logic [CLEARS-1:0]             clean_end;
 
-  logic                          arm_valid;
-  logic [OP_W-1:0]               arm_op;
   logic [SOURCES-1:0]            arm_mask;
   logic [LINE_W-1:0]             arm_lines;
   logic                          arm_fp;
@@ -175,6 +181,7 @@ module rce_sequencer
   logic                          arm_blocked;
   logic                          disarm_valid;
   logic                          disarm_applied;
+  logic                          disarm_lost;
   logic [OP_W-1:0]               disarm_op;
   logic [OPS-1:0]                setup_target;
   logic                          disarm_done_valid;
@@ -238,6 +245,7 @@ module rce_sequencer
     .arm_expected      (arm_expected),
     .arm_count         (arm_count),
     .disarm_valid      (disarm_valid),
+    .disarm_lost       (disarm_lost),
     .disarm_done_valid (disarm_done_valid),
     .disarm_done_op    (disarm_done_op),
     .drain_done_valid  (drain_done_valid),
@@ -735,6 +743,8 @@ module rce_sequencer
       .next_from_input     (next_from_input[p]),
       .head_stored_next    (head_stored_next[p]),
       .next_stored_next    (next_stored_next[p]),
+      .head_stale_next     (head_stale_next[p]),
+      .next_stale_next     (next_stale_next[p]),
       .judge_from_input    (judge_from_input[p]),
       .judge_stored_op     (judge_stored_op[p]),
       .judge_op            (judge_op[p]),
@@ -1088,6 +1098,7 @@ module rce_sequencer
     .arm_count         (arm_count),
     .disarm_valid      (disarm_valid),
     .disarm_applied    (disarm_applied),
+    .disarm_lost       (disarm_lost),
     .disarm_op         (disarm_op),
     .setup_target      (setup_target),
     .disarm_done_valid (disarm_done_valid),

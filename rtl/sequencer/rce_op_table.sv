@@ -21,6 +21,7 @@ module rce_op_table
   input  logic [RANK_W-1:0]                arm_expected,
   input  logic [RANK_W:0]                  arm_count,
   input  logic                             disarm_valid,
+  output logic                             disarm_lost,
   input  logic                             disarm_done_valid,
   input  logic [OP_W-1:0]                  disarm_done_op,
   input  logic                             drain_done_valid,
@@ -194,6 +195,13 @@ module rce_op_table
   // ==========================================================================
   // Per-operation update
   // ==========================================================================
+  // A DISARM that meets the clear completing its operation loses to it, so
+  // that the result of a packet already summed is sent and the DISARM is
+  // refused. A failed flag is set whatever the DISARM does.
+  logic [OPS-1:0] completing;
+
+  assign disarm_lost = (completing & setup_target) != '0;
+
   for (genvar i = 0; i < OPS; i++) begin : g_op
     logic            arm_hit;
     logic            disarm_hit;
@@ -214,7 +222,6 @@ module rce_op_table
 
     always_comb begin
       arm_hit      = arm_valid && setup_target[i];
-      disarm_hit   = disarm_valid && setup_target[i] && op_state[i] == STATE_ARMED;
       idle_hit     = (disarm_done_valid && disarm_done_op == OP_W'(i))
                   || (drain_done_valid && drain_done_op == OP_W'(i));
 
@@ -262,8 +269,11 @@ module rce_op_table
         end
       end
       complete_hit = decrement != '0 && op_remaining[i] == decrement
-                  && op_state[i] == STATE_ARMED && !disarm_hit;
+                  && op_state[i] == STATE_ARMED;
+      disarm_hit   = disarm_valid && setup_target[i] && op_state[i] == STATE_ARMED && !complete_hit;
     end
+
+    assign completing[i] = complete_hit;
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
@@ -294,6 +304,9 @@ module rce_op_table
         op_fix[i]       <= 1'b0;
         op_remaining[i] <= '0;
         op_final[i]     <= 1'b0;
+        if (fail_set) begin
+          op_failed[i] <= 1'b1;
+        end
       end else begin
         if (complete_hit) begin
           op_state[i] <= STATE_DRAINING;

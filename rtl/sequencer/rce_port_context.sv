@@ -33,6 +33,8 @@ module rce_port_context
   input  logic                          next_from_input,
   input  logic [BEAT_W-1:DATA_W]        head_stored_next,
   input  logic [BEAT_W-1:DATA_W]        next_stored_next,
+  input  logic                          head_stale_next,
+  input  logic                          next_stale_next,
 
   // Operation of the entry being judged
   output logic                          judge_from_input,
@@ -312,6 +314,14 @@ module rce_port_context
   assign item_stored_next = judge_head_d ? head_stored_next : next_stored_next;
   assign item_next        = item_from_input ? in_control : item_stored_next;
 
+  // An entry queued before the last ARM of its operation is judged as if
+  // the operation were not armed
+  logic item_stale_q;
+
+  always_ff @(posedge clk) begin
+    item_stale_q <= judge_head_d ? head_stale_next : next_stale_next;
+  end
+
   // Both candidates' ranks are decoded ahead of the choice, which settles
   // late. The arriving beat reaches the partition late in the cycle and far
   // from here, so the registers hold the rank as two one-hot halves, which
@@ -394,7 +404,7 @@ module rce_port_context
   assign judge_rank       = item_rank;
 
 
-  assign item_disarm   = disarm_valid && disarm_op == item_op;
+  assign item_disarm   = (disarm_valid && disarm_op == item_op) || item_stale_q;
   assign item_have_row = row_valid && (item_input_q ? row_match_input : row_match_item_q);
 
   // The own packet's end moves the expected rank, clears first and takes
@@ -668,7 +678,7 @@ module rce_port_context
       error_kind  = ERR_SEQUENCE;
       error_op    = clear_op;
       error_rank  = end_rank;
-    end else if (context_cut && state_q == CTX_ISSUE) begin
+    end else if (context_cut && (state_q == CTX_ISSUE || state_q == CTX_END)) begin
       error_valid = 1'b1;
       error_kind  = ERR_REMOVED;
     end

@@ -23,6 +23,12 @@ module rce_port_queue
   output logic [BEAT_W-1:DATA_W] head_stored_next,
   output logic [BEAT_W-1:DATA_W] next_stored_next,
 
+  // Beats queued before an ARM of their operation
+  input  logic              arm_valid,
+  input  logic [OP_W-1:0]   arm_op,
+  output logic              head_stale_next,
+  output logic              next_stale_next,
+
   output logic              credit
 );
 
@@ -150,6 +156,53 @@ module rce_port_queue
   assign next_from_input  = !next_stored;
   assign head_stored_next = head_from_next ? next_control : control_q;
   assign next_stored_next = pop ? after_control : next_control;
+
+  // ==========================================================================
+  // Stale marks
+  // ==========================================================================
+  // An ARM marks every queued beat of its operation, because those beats
+  // were accepted for an earlier arming. A beat written in the ARM's own
+  // cycle is left unmarked: it was accepted two cycles earlier, well after
+  // the ARM write started on APB. Entries outside the queue lose their mark.
+  logic [QUEUE_DEPTH-1:0] stale_q;
+  logic [QUEUE_DEPTH-1:0] stale_d;
+  logic [QUEUE_DEPTH-1:0] entry_valid;
+
+  always_comb begin
+    entry_valid = '0;
+    for (int i = 0; i < QUEUE_DEPTH; i++) begin
+      for (int k = 0; k < QUEUE_DEPTH; k++) begin
+        if (count_q > COUNT_W'(k) && read_select_q[(i + QUEUE_DEPTH - k) % QUEUE_DEPTH]) begin
+          entry_valid[i] = 1'b1;
+        end
+      end
+    end
+    for (int i = 0; i < QUEUE_DEPTH; i++) begin
+      stale_d[i] = entry_valid[i]
+                && (stale_q[i] || (arm_valid && entry_q[i][BEAT_OP_LO +: OP_W] == arm_op));
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      stale_q <= '0;
+    end else begin
+      stale_q <= stale_d;
+    end
+  end
+
+  // Marks of the head and of the entry behind it in the next cycle, chosen
+  // by the late pop. An entry that is being written is invalid now, so it
+  // comes out unmarked.
+  logic stale_at_head;
+  logic stale_behind_head;
+  logic stale_after_next;
+
+  assign stale_at_head     = (stale_d & read_select_q) != '0;
+  assign stale_behind_head = (stale_d & {read_select_q[QUEUE_DEPTH-2:0], read_select_q[QUEUE_DEPTH-1]}) != '0;
+  assign stale_after_next  = (stale_d & after_select) != '0;
+  assign head_stale_next   = pop ? stale_behind_head : stale_at_head;
+  assign next_stale_next   = pop ? stale_after_next : stale_behind_head;
 
 `ifndef SYNTHESIS
   // The station holds QUEUE_DEPTH credits, so a full queue never sees a beat

@@ -39,6 +39,7 @@ module rce_seq_config
   output logic [RANK_W:0]            arm_count,
   output logic                       disarm_valid,
   output logic                       disarm_applied,
+  input  logic                       disarm_lost,
   output logic [OP_W-1:0]            disarm_op,
   output logic [OPS-1:0]             setup_target,
   output logic                       disarm_done_valid,
@@ -153,8 +154,9 @@ module rce_seq_config
   // Command execution
   // ==========================================================================
   // ARM and DISARM leave as register outputs in the cycle after the check.
-  // An operation that completes in between is no longer armed, and its
-  // DISARM is then refused as for a draining operation.
+  // An operation that completes in between, or in the cycle of the DISARM,
+  // is no longer armed, and its DISARM is then refused as for a draining
+  // operation.
   logic [1:0] target_state;
   logic       arm_refused;
   logic       execute;
@@ -210,7 +212,7 @@ module rce_seq_config
     end
   end
 
-  assign disarm_applied = disarm_valid && target_state == STATE_ARMED;
+  assign disarm_applied = disarm_valid && target_state == STATE_ARMED && !disarm_lost;
   assign arm_op         = op_q;
   assign arm_mask       = mask_q;
   assign arm_lines      = lines_q;
