@@ -68,5 +68,11 @@ simulation passes through each of them at every level.
 
 The handler clusters and the software must keep the traffic rule of the
 Interface Specification, section 4.2, including the rule on re-arming an
-operation after DISARM. The combiner cannot tell two armings of one
-operation apart.
+operation after DISARM. The combiner tells two armings of one operation
+apart only by the time at which a packet is accepted at its port. A packet
+accepted before the ARM write started on APB is dropped with error
+NOT_ARMED, even when it waits in a port queue behind a blocked head, so a
+late copy or a retried packet of an earlier arming never enters a new
+result. A packet accepted after the ARM write has completed counts for the
+new arming, and one accepted while the write is under way can be dropped
+or summed.

@@ -174,7 +174,11 @@ draining     Line ``L-1`` transferred on the result port  idle
 ARM is refused with ``apb_slverr``, and changes nothing, when the operation
 is not idle, when its participant mask is zero or when its data type is 2
 or 3. DISARM of an idle operation does nothing. DISARM of a draining or
-disarming operation is refused with ``apb_slverr``.
+disarming operation is refused with ``apb_slverr``. A DISARM that meets the
+completion of the operation is either refused, and the result is sent, or
+taken, and error REMOVED is recorded for the packet that would have
+completed it (NOT_ARMED when that packet reaches the order check after the
+DISARM).
 
 5.2 Order check
 ---------------
@@ -197,6 +201,11 @@ by the first rule below that applies.
 7   The rank is the expected rank                         Summed
 8   The rank is higher than the expected rank             Parked
 ==  ====================================================  =====================
+
+A packet accepted at its port before the ``OP_COMMAND`` write that arms
+its operation started belongs to an earlier arming. Rule 3 treats the
+operation as not armed for it, so it is dropped with NOT_ARMED and its port
+as the source in ``ERR_LAST``.
 
 A packet that is summed clears its rank from the set when its last beat is
 summed. When heads of one operation reach the order check in the same

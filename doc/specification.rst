@@ -200,10 +200,23 @@ clears of its own operation are still queued and removes any park entry
 left for that operation. DISARM turns every context of the operation to
 dropping, removes its park entries and its drain job, and holds the
 operation in the disarming state for 16 cycles, so that beats already in
-the slice pipelines land before a new ARM. Beats of the disarmed operation
-that are still queued behind a blocked head are not marked, which is why
-the traffic rule forbids new packets of the operation until it is armed
-again (Interface Specification, section 4.2).
+the slice pipelines land before a new ARM. A context whose packet has
+issued its last beat but not yet applied its end records REMOVED when it
+is turned to dropping.
+
+Beats that are still queued behind a blocked head are not touched by
+DISARM. Instead, every ARM sets a stale flag on each port-queue entry that
+holds a beat of its operation, and a head with the flag set is judged as
+if the operation were not armed. A beat that enters the queue in the ARM's
+own cycle is left unmarked. It was accepted two cycles earlier, after the
+ARM write had started on APB, so the traffic rule places it in the new
+arming (Interface Specification, section 4.2).
+
+The clear that completes an operation is applied to the table one cycle
+after the end of its packet, and a DISARM applied in that cycle loses to
+it. The operation goes to draining, the DISARM is refused and the drain
+job is kept. A failed flag raised by a break is set whether or not a
+DISARM is applied in the same cycle.
 
 3.8 Pipeline of the order check
 -------------------------------
