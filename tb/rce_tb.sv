@@ -2460,6 +2460,194 @@ module rce_tb;
   endtask
 
   // ==========================================================================
+  // Test: packets left over from an earlier arming
+  // ==========================================================================
+  // A packet of op stale_op waits in a port queue while the op is disarmed
+  // and armed again. It must be dropped as NOT_ARMED at its port when it
+  // reaches the order check, and the new arming completes only with its own
+  // ranks.
+  task automatic test_stale_arm();
+    clear_errors();
+    stale_behind_park(8, 9);
+    stale_behind_result(16, 19);
+  endtask
+
+  // Checks after the stale packet has passed the order check, then the
+  // second arming's rank 1 completes the op
+  task automatic stale_finish(int op, int port, string what);
+    reg_expect(REG_ERR_COUNT, 32'hFFFF, 32'd1, {what, " ERR_COUNT"});
+    reg_expect(REG_ERR_FLAGS, 32'h7F, 32'h1 << E_NOT_ARMED, {what, " ERR_FLAGS"});
+    reg_expect(REG_ERR_LAST, 32'h77FFF, err_last_word(E_NOT_ARMED, op, 1, port), {what, " ERR_LAST"});
+    expect_op_status(op, 32'h007F3F07, status_word(STATE_ARMED, 1'b0, 1, 1), {what, " OP_STATUS"});
+    clear_errors();
+
+    fill_contributions(64'h2, 1, DT_INT32, 0);
+    expect_sum(op, 64'h3, 1, DT_INT32, 1'b0);
+    queue_packet(2, op, 1, 1, DT_INT32, 0, 0, 0);
+    wait_traffic(1000, {what, ", rank 1 of the second arming"});
+    expect_quiet_end(what);
+  endtask
+
+  // Rank 1 of the first arming of op stale waits behind a head of op full,
+  // which waits for the full park buffer
+  task automatic stale_behind_park(int full, int stale);
+    logic [63:0]  mask;
+    logic [511:0] rank0_line;
+    string        what;
+
+    what = $sformatf("op %0d re-armed behind a full park buffer", stale);
+    mask = 64'h3_FFFFFFFF;
+    arm_op(full, mask, 1, DT_INT32);
+    arm_op(stale, 64'h3, 1, DT_INT32);
+    fill_contributions(mask, 1, DT_INT32, 0);
+    expect_sum(full, mask, 1, DT_INT32, 1'b0);
+    rank0_line = contrib[0][0];
+    for (int r = 1; r <= 32; r++) begin
+      queue_packet((r - 1) % 3, full, r, 1, DT_INT32, 0, 0, 0);
+    end
+    settle(1000, what);
+    reg_expect(REG_PARK_USED, 32'h3F, 32'd32, {what, ": PARK_USED"});
+
+    queue_packet(0, full, 33, 1, DT_INT32, 0, 0, 0);
+    queue_beat(0, make_desc(stale, 1, 0, 1'b1, DT_INT32), random_line(), 0, 0);
+    settle(200, what);
+    reg_expect(REG_PARK_USED, 32'h3F, 32'd32, {what, ": PARK_USED with both beats accepted"});
+
+    disarm_op(stale);
+    wait_cycles(50);
+    arm_op(stale, 64'h3, 1, DT_INT32);
+    fill_contributions(64'h1, 1, DT_INT32, 0);
+    queue_packet(1, stale, 0, 1, DT_INT32, 0, 0, 0);
+    settle(200, what);
+
+    queue_beat(3, make_desc(full, 0, 0, 1'b1, DT_INT32), rank0_line, 0, 0);
+    wait_traffic(2000, what);
+    wait_cycles(100);
+    stale_finish(stale, 0, what);
+  endtask
+
+  // Rank 1 of the first arming of op stale waits behind a final head, which
+  // waits for a result buffer while the result port is closed
+  task automatic stale_behind_result(int first, int stale);
+    string what;
+
+    what = $sformatf("op %0d re-armed behind a final head", stale);
+    res_hold_low = 1'b1;
+    for (int i = 0; i < 3; i++) begin
+      arm_op(first + i, 64'h1, i == 2 ? 1 : 8, DT_INT32);
+      plan_operation(first + i, 64'h1, i == 2 ? 1 : 8, DT_INT32, 0, 0, 0, 0);
+    end
+    arm_op(stale, 64'h3, 1, DT_INT32);
+    queue_beat(0, make_desc(stale, 1, 0, 1'b1, DT_INT32), random_line(), 0, 0);
+    settle(300, what);
+
+    disarm_op(stale);
+    wait_cycles(50);
+    arm_op(stale, 64'h3, 1, DT_INT32);
+    fill_contributions(64'h1, 1, DT_INT32, 0);
+    queue_packet(1, stale, 0, 1, DT_INT32, 0, 0, 0);
+    settle(200, what);
+
+    res_hold_low = 1'b0;
+    wait_traffic(2000, what);
+    wait_cycles(100);
+    stale_finish(stale, 0, what);
+  endtask
+
+  // ==========================================================================
+  // Test: DISARM against the completion of the op
+  // ==========================================================================
+  // The only packet of a one-rank op is offered a swept number of cycles
+  // after the setup edge of a DISARM. A refused DISARM must leave the
+  // result to be sent, a taken one must record exactly one error for the
+  // packet, and a packet that ended must mark the op failed.
+  int race_refused = 0;
+  int race_taken   = 0;
+
+  task automatic test_disarm_race();
+    clear_errors();
+    for (int offer = 6; offer <= 25; offer++) begin
+      disarm_race_case(44, offer, 1'b0);
+    end
+    for (int offer = 6; offer <= 25; offer++) begin
+      disarm_race_case(45, offer, 1'b1);
+    end
+    $display("DISARM race: %0d refused, %0d taken", race_refused, race_taken);
+  endtask
+
+  // With broken set, the op has two lines and the packet is one head with
+  // last set, which ends it as broken
+  task automatic disarm_race_case(int op, int offer, bit broken);
+    logic [31:0] rdata;
+    bit          slverr;
+    int          waits;
+    bit          aborted;
+    int          lines;
+    logic [31:0] count;
+    logic [31:0] flags;
+    logic [31:0] last;
+    logic [31:0] failed;
+    string       what;
+
+    lines = broken ? 2 : 1;
+    what  = $sformatf("DISARM of op %0d, its %s offered %0d cycles after the setup edge", op,
+                      broken ? "broken head" : "single beat", offer);
+    res_hold_low = 1'b1;
+    arm_op(op, 64'h1, lines, DT_INT32);
+    fill_contributions(64'h1, 1, DT_INT32, 0);
+    align_pclk();
+    fork
+      apb_transfer(1'b1, REG_OP_COMMAND, CMD_DISARM, rdata, slverr, waits, aborted);
+      begin
+        // Counted from the pclk edge that opens the setup phase; queued
+        // after clk edge offer - 1, driven from edge offer
+        wait (apb_sel === 1'b1);
+        wait_cycles(offer - 1);
+        queue_beat(0, make_desc(op, 0, 0, 1'b1, DT_INT32), contrib[0][0], 0, 0);
+      end
+    join
+    if (aborted) begin
+      fail({what, ": APB access aborted"});
+    end
+    wait_ports(500, what);
+    wait_cycles(40);
+    if (slverr) begin
+      race_refused++;
+      expect_sum(op, 64'h1, lines, DT_INT32, broken);
+    end else begin
+      race_taken++;
+    end
+    res_hold_low = 1'b0;
+    wait_traffic(1000, what);
+    wait_cycles(20);
+
+    reg_read(REG_ERR_COUNT, count);
+    reg_read(REG_ERR_FLAGS, flags);
+    reg_read(REG_ERR_LAST, last);
+    reg_read(op < 32 ? REG_FAILED_LO : REG_FAILED_HI, failed);
+    if (slverr) begin
+      if (count[15:0] != 32'(broken)) begin
+        fail($sformatf("%s: refused, with %0d errors", what, count[15:0]));
+      end
+      if (broken && (flags[6:0] != 7'(1 << E_SEQUENCE)
+                     || (last & 32'h77FFF) != err_last_word(E_SEQUENCE, op, 0, 0))) begin
+        fail($sformatf("%s: refused, flags %h last %h", what, flags, last));
+      end
+    end else if (count[15:0] != 1) begin
+      fail($sformatf("%s: taken, with %0d errors", what, count[15:0]));
+    end else if ((flags[6:0] != 7'(1 << E_REMOVED) && flags[6:0] != 7'(1 << E_NOT_ARMED)
+                  && !(broken && flags[6:0] == 7'(1 << E_SEQUENCE)))
+                 || (last & 32'h00FFF) != err_last_word(0, op, 0, 0)) begin
+      fail($sformatf("%s: taken, flags %h last %h", what, flags, last));
+    end
+    if (failed[op % 32] != (flags[E_SEQUENCE] && count[15:0] != 0)) begin
+      fail($sformatf("%s: failed flag %b with flags %h", what, failed[op % 32], flags));
+    end
+    expect_op_status(op, 32'h3, 32'(STATE_IDLE), {what, ": OP_STATUS"});
+    clear_errors();
+  endtask
+
+  // ==========================================================================
   // Test: core reset alone
   // ==========================================================================
   logic [63:0] planned_mask  [64];
@@ -3060,6 +3248,8 @@ module rce_tb;
       "reset_min":    test_reset_min();
       "reset_sweep":  test_reset_sweep();
       "sensor":       test_sensor();
+      "stale_arm":    test_stale_arm();
+      "disarm_race":  test_disarm_race();
       default:        fail($sformatf("unknown test %s", test_name));
     endcase
     wait_cycles(20);
