@@ -102,7 +102,8 @@
       "+test=reset_apb +seed=71 +drift=1",
       "+test=reset_min +seed=81 +verilator+rand+reset+2 +verilator+seed+81",
       "+test=reset_sweep +seed=91",
-      "+test=sensor +seed=101 +drift=1"
+      "+test=sensor +seed=101 +drift=1",
+      "+test=result_rate +seed=111"
     ]
   },
   "spec": "doc/interface.rst",

@@ -249,6 +249,14 @@ module rce_tb;
   int           done_count [64];
   longint       res_transfers  = 0;
 
+  // Result rate watch
+  bit           rate_watch     = 1'b0;
+  longint       rate_first     = -1;
+  longint       rate_last      = -1;
+  int           rate_beats     = 0;
+  int           rate_holes     = 0;
+  string        rate_first_hole;
+
   // Contributions of the operation being planned
   logic [511:0] contrib [64][8];
 
@@ -371,6 +379,9 @@ module rce_tb;
       end
       if (fire) begin
         res_transfers++;
+        if (rate_watch) begin
+          watch_rate(res_desc);
+        end
         check_result(res_data, res_desc);
       end
     end
@@ -383,6 +394,21 @@ module rce_tb;
     end else begin
       res_ready <= chance(res_ready_pct);
     end
+  endtask
+
+  task automatic watch_rate(logic [63:0] desc);
+    if (rate_last >= 0 && cycle != rate_last + 1) begin
+      rate_holes++;
+      if (rate_holes == 1) begin
+        rate_first_hole = $sformatf("%0d idle cycles before beat %0d (op %0d line %0d)",
+                                    cycle - rate_last - 1, rate_beats, desc[5:0], desc[14:12]);
+      end
+    end
+    if (rate_last < 0) begin
+      rate_first = cycle;
+    end
+    rate_last = cycle;
+    rate_beats++;
   endtask
 
   // ==========================================================================
@@ -1426,6 +1452,58 @@ module rce_tb;
     random_rounds(3, 16, 5, 10);
     res_ready_pct = 100;
     expect_quiet_end("backpressure");
+  endtask
+
+  // ==========================================================================
+  // Test: result port rate
+  // ==========================================================================
+  // Results of single-participant operations wait behind a closed result
+  // port, and then every beat must leave in the cycle after the one before.
+  task automatic waiting_results(string what, int first_op, int count, int lines [4]);
+    int beats;
+
+    res_hold_low = 1'b1;
+    beats        = 0;
+    for (int i = 0; i < count; i++) begin
+      plan_operation(first_op + i, 64'h1 << i, lines[i], i % 2 == 0 ? DT_FP32 : DT_INT32, 0,
+                     arms_done + count, i, 0);
+      beats += lines[i];
+    end
+    for (int i = 0; i < count; i++) begin
+      arm_op(first_op + i, 64'h1 << i, lines[i], i % 2 == 0 ? DT_FP32 : DT_INT32);
+    end
+    wait_cycles(400);
+    for (int i = 0; i < count; i++) begin
+      expect_op_status(first_op + i, 32'h3, 32'(STATE_DRAINING), {what, " OP_STATUS"});
+    end
+
+    rate_last    = -1;
+    rate_beats   = 0;
+    rate_holes   = 0;
+    rate_watch   = 1'b1;
+    res_hold_low = 1'b0;
+    wait_results(2000, what);
+    rate_watch   = 1'b0;
+
+    $display("%s: %0d beats in %0d cycles, %0d holes", what, rate_beats, rate_last - rate_first + 1,
+             rate_holes);
+    if (rate_beats != beats) begin
+      fail($sformatf("%s: %0d beats left, expected %0d", what, rate_beats, beats));
+    end
+    if (rate_holes != 0) begin
+      fail($sformatf("%s: %0d holes in the result stream, first %s", what, rate_holes, rate_first_hole));
+    end
+  endtask
+
+  task automatic test_result_rate();
+    res_ready_pct = 100;
+    waiting_results("four results of 8 lines", 0, 4, '{8, 8, 8, 8});
+    waiting_results("two results of 8 lines", 9, 2, '{8, 8, 0, 0});
+    waiting_results("four results of 4 lines", 21, 4, '{4, 4, 4, 4});
+    waiting_results("four results of 3 to 7 lines", 34, 4, '{7, 3, 6, 5});
+    waiting_results("three results of 5 lines", 47, 3, '{5, 5, 5, 0});
+    waiting_results("four results of 8 lines again", 58, 4, '{8, 8, 8, 8});
+    expect_quiet_end("result rate");
   endtask
 
   // ==========================================================================
@@ -3053,6 +3131,7 @@ module rce_tb;
       "order":        test_order();
       "random":       test_random();
       "backpressure": test_backpressure();
+      "result_rate":  test_result_rate();
       "errors":       test_errors();
       "commands":     test_commands();
       "reset_core":   test_reset_core();

@@ -2,13 +2,18 @@
 # ============================================================================
 # run_bench.sh         Builds the top-level testbench and runs every test
 # ============================================================================
-# Usage: tests/run_bench.sh [-n] [PLUSARGS ...]
+# Usage: [LANES=8] tests/run_bench.sh [-n] [PLUSARGS ...]
 #   -n skips the build; PLUSARGS given as one string each replace the list.
+#   LANES builds the design with 8 lanes into a folder of its own.
 
 set -u
 cd "$(dirname "$0")/.."
 
+LANES=${LANES:-16}
 BUILD=build/tb_dev/bench
+if [ "$LANES" != 16 ]; then
+  BUILD=build/tb_dev/bench_lanes$LANES
+fi
 BUILD_JOBS=2
 
 # ----------------------------------------------------------------------------
@@ -27,6 +32,7 @@ RUNS=(
   "+test=reset_min +seed=81 +verilator+rand+reset+2 +verilator+seed+81"
   "+test=reset_sweep +seed=91"
   "+test=sensor +seed=101 +drift=1"
+  "+test=result_rate +seed=111"
 )
 
 skip_build=0
@@ -57,7 +63,7 @@ done
 mkdir -p "$BUILD"
 if [ $skip_build -eq 0 ]; then
   rm -rf "$BUILD/obj"
-  if ! verilator --binary --timing --timescale 1ns/1ps \
+  if ! verilator --binary --timing --timescale 1ns/1ps -DRCE_LANES=$LANES \
          -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-ZERODLY -Wno-INITIALDLY \
          --x-initial unique --x-assign unique \
          --top-module rce_tb --Mdir "$BUILD/obj" -o bench \
