@@ -20,7 +20,7 @@ module rce_crossbar
   input  logic [CMD_PULL-1:DATA_W]        replay_fields,
   input  logic [DATA_W-1:0]               replay_data,
 
-  // Pulls decided this cycle
+  // Pulls decided this cycle, at most one
   input  logic [SLICES-1:0]               pull_valid,
   input  logic [ENTRY_W-1:0]              pull_entry,
   input  logic [SLOT_W-1:0]               pull_slot,
@@ -81,6 +81,46 @@ module rce_crossbar
   assign replay_body_q[DATA_W-1:0] = replay_data;
 
   // ==========================================================================
+  // Pull delay of slices 1 and 2
+  // ==========================================================================
+  // Pulls to slices 1 and 2 wait here for two cycles, so that a pulled line
+  // comes back six cycles after the pull decision from every slice. The
+  // drain can then pull one line per cycle in line order and still receive
+  // one line per cycle. The delayed read of a freed job's last line still
+  // comes at least three edges before a new final packet of the same port
+  // can capture into that entry.
+  logic [1:0][2:1]         inner_pull_q;
+  logic [1:0][ENTRY_W-1:0] inner_entry_q;
+  logic [1:0][SLOT_W-1:0]  inner_slot_q;
+  logic [SLICES-1:0]       send_pull;
+  logic [ENTRY_W-1:0]      send_entry [SLICES];
+  logic [SLOT_W-1:0]       send_slot [SLICES];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      inner_pull_q  <= '0;
+      inner_entry_q <= '0;
+      inner_slot_q  <= '0;
+    end else begin
+      inner_pull_q  <= {inner_pull_q[0], pull_valid[2:1]};
+      inner_entry_q <= {inner_entry_q[0], pull_entry};
+      inner_slot_q  <= {inner_slot_q[0], pull_slot};
+    end
+  end
+
+  always_comb begin
+    send_pull     = {pull_valid[3], inner_pull_q[1], pull_valid[0]};
+    send_entry[0] = pull_entry;
+    send_entry[1] = inner_entry_q[1];
+    send_entry[2] = inner_entry_q[1];
+    send_entry[3] = pull_entry;
+    send_slot[0]  = pull_slot;
+    send_slot[1]  = inner_slot_q[1];
+    send_slot[2]  = inner_slot_q[1];
+    send_slot[3]  = pull_slot;
+  end
+
+  // ==========================================================================
   // Output registers
   // ==========================================================================
   logic [SLICES-1:0]               load;
@@ -131,10 +171,10 @@ module rce_crossbar
       out_pull_slot_q  <= '0;
     end else begin
       out_valid  <= load;
-      out_pull_q <= pull_valid;
+      out_pull_q <= send_pull;
       for (int s = 0; s < SLICES; s++) begin
-        out_pull_entry_q[s] <= pull_valid[s] ? pull_entry : '0;
-        out_pull_slot_q[s]  <= pull_valid[s] ? pull_slot : '0;
+        out_pull_entry_q[s] <= send_pull[s] ? send_entry[s] : '0;
+        out_pull_slot_q[s]  <= send_pull[s] ? send_slot[s] : '0;
       end
     end
   end
@@ -151,6 +191,9 @@ module rce_crossbar
     end
     assert_one_source : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) sources <= 3'd1);
   end
+
+  // The two inner slices share one pull delay
+  assert_one_pull : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) $onehot0(pull_valid));
 `endif
 
 endmodule

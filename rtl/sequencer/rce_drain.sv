@@ -119,7 +119,6 @@ module rce_drain
   logic [LINE_W-1:0] line_q;
   logic              head_last;
   logic [1:0]        line_slice;
-  logic              line_outer;
 
   assign head_valid  = order_count_q != '0;
   assign head_op     = order_q[0];
@@ -127,21 +126,17 @@ module rce_drain
   assign head_lines  = op_lines[head_op];
   assign head_last   = line_q == head_lines;
   assign line_slice  = head_op[1:0] + line_q[1:0];
-  assign line_outer  = line_slice == 2'd0 || line_slice == 2'd3;
   assign job_find_op = head_op;
 
-  // Drain lines come back to the input register four cycles after the pull
-  // decision from slices 1 and 2 and six cycles after it from slices 0 and 3.
-  // One line returns per cycle on both sides together, so that the two
-  // bundles share one input register.
-  localparam int RETURN_INNER = 4;
-  localparam int RETURN_OUTER = 6;
+  // A drain line reaches the input register six cycles after its pull
+  // decision from every slice, because the crossbar holds the pulls of
+  // slices 1 and 2 for the two cycles by which their path is shorter. With
+  // one pull per cycle the two bundles then never return together, so they
+  // share one input register and a pull never waits for its return cycle.
+  localparam int RETURN_CYCLES = 6;
 
-  logic [RETURN_OUTER:0] return_busy_q;
-  logic [RETURN_OUTER:0] return_west_q;
-  logic                  return_free;
-
-  assign return_free = line_outer ? !return_busy_q[RETURN_OUTER] : !return_busy_q[RETURN_INNER];
+  logic [RETURN_CYCLES-1:0] return_busy_q;
+  logic [RETURN_CYCLES-1:0] return_west_q;
 
   logic [SLOT_W:0]   slot_count_q;
   logic [SLOT_W-1:0] slot_tail_q;
@@ -152,8 +147,7 @@ module rce_drain
 
   assign slot_room = slot_count_q < (SLOT_W+1)'(RESULT_QUEUE);
   assign emit_zero = head_valid && head_failed && slot_room;
-  assign emit_pull = head_valid && !head_failed && job_find_hit && job_find_ready
-                  && slot_room && return_free;
+  assign emit_pull = head_valid && !head_failed && job_find_hit && job_find_ready && slot_room;
   assign emit      = emit_zero || emit_pull;
   assign order_pop = emit && head_last;
 
@@ -180,15 +174,8 @@ module rce_drain
       end
       return_busy_q <= return_busy_q >> 1;
       return_west_q <= return_west_q >> 1;
-      if (emit_pull) begin
-        if (line_outer) begin
-          return_busy_q[RETURN_OUTER-1] <= 1'b1;
-          return_west_q[RETURN_OUTER-1] <= !line_slice[1];
-        end else begin
-          return_busy_q[RETURN_INNER-1] <= 1'b1;
-          return_west_q[RETURN_INNER-1] <= !line_slice[1];
-        end
-      end
+      return_busy_q[RETURN_CYCLES-1] <= emit_pull;
+      return_west_q[RETURN_CYCLES-1] <= emit_pull && !line_slice[1];
     end
   end
 

@@ -37,8 +37,9 @@ module rce_job_table
   localparam int JOBS = PORTS;
 
   // Captures land at S4, up to seven edges after the output register, and
-  // a pull reads the entry two edges after it leaves, so the pull waits
-  // for this many cycles after the last capture is issued.
+  // a pull reads the entry three edges after it leaves at the earliest
+  // (slices 0 and 3), so this wait after the last capture is issued leaves
+  // a cycle to spare.
   localparam int LAND_CYCLES = (LANES == 8) ? 9 : 8;
 
   logic [JOBS-1:0]            valid_q;
