@@ -271,6 +271,10 @@ same cycle leave in either order. While ``res_ready`` is 0 the combiner
 keeps summing until its result buffers are full, and then final packets
 wait at their heads.
 
+While completed results wait and ``res_ready`` is 1, a beat is transferred
+in every cycle, between the lines of one operation and from one operation
+to the next.
+
 7 Registers
 ===========
 

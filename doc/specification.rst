@@ -177,20 +177,23 @@ packet's source port. The beats carry a capture flag, so each slice copies
 the S4 value into its result buffer as well as writing it back.
 
 Completed operations wait in a completion queue in the order in which they
-complete. The drain pulls the lines of the oldest one in order into an
-8-slot result queue, each pull tagged with its slot, and reserves the cycle
-in which the line returns to the sequencer, so that two lines never return
-together. A pull is sent 8 cycles (9 with 8 lanes) after the last capture
-of its job has issued, by which time the capture has landed. The result
-queue feeds the result port through two output banks that take turns,
-and the port's outputs are selected from the bank that is presented. A bank
-is filled from the head slot when the registered state shows it free, so
+complete. The drain pulls the lines of the oldest one in order, one per
+cycle, into an 8-slot result queue, each pull tagged with its slot. The
+crossbar holds the pulls of slices 1 and 2 for two cycles, so a line
+returns to the sequencer six cycles after its pull from every slice and two
+lines never return together. A slot is held for 8 cycles, from the pull to
+the move into an output bank, so the 8 slots keep up with one beat per
+cycle. A pull is sent 8 cycles (9 with 8 lanes) after the last capture of
+its job has issued, by which time the capture has landed. The result queue
+feeds the result port through two output banks that take turns, and the
+port's outputs are selected from the bank that is presented. A bank is
+filled from the head slot when the registered state shows it free, so
 ``res_ready`` steers only the bank pointers and the valid registers, and
-the two banks still carry one beat every cycle. A failed
-operation has no defined data, so its ``L`` lines are sent with zero data
-and the failed flag, without pulls, and the capture of a final packet that
-breaks is simply abandoned. Nothing is read back from the register files,
-so accumulation never loses a slot to the drain.
+the two banks still carry one beat every cycle. A failed operation has no
+defined data, so its ``L`` lines are sent with zero data and the failed
+flag, without pulls, and the capture of a final packet that breaks is
+simply abandoned. Nothing is read back from the register files, so
+accumulation never loses a slot to the drain.
 
 3.7 Configuration
 -----------------
