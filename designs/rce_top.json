@@ -104,7 +104,8 @@
       "+test=reset_sweep +seed=91",
       "+test=sensor +seed=101 +drift=1",
       "+test=stale_arm +seed=111",
-      "+test=disarm_race +seed=121"
+      "+test=disarm_race +seed=121",
+      "+test=result_rate +seed=131"
     ]
   },
   "spec": "doc/interface.rst",

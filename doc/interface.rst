@@ -285,6 +285,10 @@ keeps summing until its result buffers are full, and then final packets
 wait at their heads. How many results are held, and which waiting final head
 goes on first, are not specified.
 
+While completed results wait and ``res_ready`` is 1, a beat is transferred
+in every cycle, between the lines of one operation and from one operation
+to the next.
+
 7 Registers
 ===========
 

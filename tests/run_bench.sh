@@ -29,12 +29,14 @@ RUNS=(
   "+test=sensor +seed=101 +drift=1"
   "+test=stale_arm +seed=111"
   "+test=disarm_race +seed=121"
+  "+test=result_rate +seed=131"
 )
 
 # Runs of a second build with 8 lanes
 RUNS_8=(
   "+test=stale_arm +seed=111"
   "+test=disarm_race +seed=121"
+  "+test=result_rate +seed=131"
 )
 
 skip_build=0
