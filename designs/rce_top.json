@@ -102,10 +102,7 @@
       "+test=reset_apb +seed=71 +drift=1",
       "+test=reset_min +seed=81 +verilator+rand+reset+2 +verilator+seed+81",
       "+test=reset_sweep +seed=91",
-      "+test=sensor +seed=101 +drift=1",
-      "+test=stale_arm +seed=111",
-      "+test=disarm_race +seed=121",
-      "+test=result_rate +seed=131"
+      "+test=sensor +seed=101 +drift=1"
     ]
   },
   "spec": "doc/interface.rst",

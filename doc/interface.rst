@@ -253,8 +253,9 @@ is discarded from that point, and error REMOVED is recorded for it. The
 source of REMOVED is 4 for a parked packet, complete or still arriving, and
 the port for a packet being summed. A head that waits at its port, for the
 park buffer or for the result buffers, is not yet being summed or parked. It
-is judged again after the DISARM, so it is dropped as NOT_ARMED while the
-operation is not armed. The result of a disarmed operation is never sent.
+is judged again after the DISARM, so it is dropped as NOT_ARMED, also once
+the operation is armed again (section 5.2). The result of a disarmed
+operation is never sent.
 
 The error kinds are listed in the following table. The code is the bit
 number in ``ERR_FLAGS`` and the kind field of ``ERR_LAST``.

@@ -3314,14 +3314,24 @@ module rce_tb;
       power_on_reset();
       arm_assertions();
     end
+    // Sign-off takes twelve runs at most, so the result rate runs behind
+    // backpressure and the re-ARM and DISARM races behind commands. Each
+    // can also be run alone by its own name.
     case (test_name)
       "workload":     test_workload();
       "order":        test_order();
       "random":       test_random();
-      "backpressure": test_backpressure();
+      "backpressure": begin
+        test_backpressure();
+        test_result_rate();
+      end
       "result_rate":  test_result_rate();
       "errors":       test_errors();
-      "commands":     test_commands();
+      "commands":     begin
+        test_commands();
+        test_stale_arm();
+        test_disarm_race();
+      end
       "reset_core":   test_reset_core();
       "reset_apb":    test_reset_apb();
       "reset_min":    test_reset_min();

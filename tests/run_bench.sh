@@ -27,9 +27,6 @@ RUNS=(
   "+test=reset_min +seed=81 +verilator+rand+reset+2 +verilator+seed+81"
   "+test=reset_sweep +seed=91"
   "+test=sensor +seed=101 +drift=1"
-  "+test=stale_arm +seed=111"
-  "+test=disarm_race +seed=121"
-  "+test=result_rate +seed=131"
 )
 
 # Runs of a second build with 8 lanes
