@@ -9,7 +9,9 @@ source flow/lib/partition.tcl
 # that macros sit flush with the core edge and the partitions abut.
 set outline_width      343.872
 set target_utilization 62
-set place_density      0.72
+# The placer's density limit spreads the logic so far that global routing
+# ends with no gcell edge short of tracks.
+set place_density      0.66
 
 # Park RAM row, bitmap and tag macros, and their keep-outs
 set park_master        fakeram_256x64
