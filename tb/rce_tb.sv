@@ -2563,7 +2563,12 @@ module rce_tb;
     expect_sum(op, 64'h3, 1, DT_INT32, 1'b0);
     queue_packet(2, op, 1, 1, DT_INT32, 0, 0, 0);
     wait_traffic(1000, {what, ", rank 1 of the second arming"});
-    expect_quiet_end(what);
+    // Other tests of the same run may leave other ops failed, so FAILED is
+    // read for this op alone
+    reg_expect(REG_PARK_USED, 32'h3F, 32'h0, {what, " PARK_USED"});
+    reg_expect(REG_ERR_COUNT, 32'hFFFF, 32'h0, {what, " ERR_COUNT"});
+    reg_expect(op < 32 ? REG_FAILED_LO : REG_FAILED_HI, 32'h1 << (op % 32), 32'h0,
+               {what, " FAILED bit of the op"});
   endtask
 
   // Rank 1 of the first arming of op stale waits behind a head of op full,
@@ -3275,8 +3280,9 @@ module rce_tb;
   // Run
   // ==========================================================================
   initial begin : watchdog
-    watchdog_ns = 100000.0;
     #1;
+    // The commands run also holds the re-ARM and DISARM races
+    watchdog_ns = (test_name == "commands") ? 400000.0 : 100000.0;
     void'($value$plusargs("watchdog_ns=%f", watchdog_ns));
     #(watchdog_ns);
     fail($sformatf("watchdog: test %s still running after %0.0f ns", test_name, watchdog_ns));
