@@ -5,6 +5,11 @@
 include = "signoff/rce_slice.limits.toml"
 design  = "designs/rce_slice.json"
 
+# The coverage build of the testbench, which holds every partition's RTL,
+# did not end within its one-hour time-out on this machine beside other
+# runs, so every time-out is made three times as long.
+patience = 3
+
 [files]
 synth = "build/rce_slice/rce_slice.synth.v"
 def   = "build/rce_slice/rce_slice.final.def"

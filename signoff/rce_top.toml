@@ -5,6 +5,11 @@
 include = "signoff/rce_top.limits.toml"
 design  = "designs/rce_top.json"
 
+# The coverage build of the testbench did not end within its one-hour
+# time-out on this machine beside other runs, so every time-out is made
+# three times as long.
+patience = 3
+
 [files]
 synth = "build/rce_top/rce_top.synth.v"
 def   = "build/rce_top/rce_top.final.def"
