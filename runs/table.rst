@@ -13,8 +13,9 @@ layout tool's estimate at the stage reached (extracted parasitics once
 routed). Hold is the worst at SS or FF and is not judged before the clock
 tree. Overflow is from global route, in tracks over the capacity with 30%
 of each layer held back, or as the share of the die over 100%. DRC is the
-router's violation count. Runs T1 to T4 are trials of one record, each
-signed off alone for slack.
+router's violation count. Runs named T are trials of the record beside
+them: those of r15 were signed off alone for slack, those of r16 were
+taken to global route.
 
 The file runs/signoff.csv is written by the sign-off command (``signoff
 run ... --record``) and holds the main figures of each level's last
@@ -79,4 +80,14 @@ R26  rce_top         routed, GDS     -67.1      -0.1       +10.7      0         
 R26  all             flat timing     -50.3      see rec.   +8.6       n/a          n/a                  r15_sequencer_clock_gates
 R26  rce_sequencer   sign-off        -62.7      -5.1       +7.8       n/a          see rec.             r15_sequencer_clock_gates
 R26  rce_top         sign-off        -89.6      -0.3       +10.7      n/a          see rec.             r15_sequencer_clock_gates
+T1   rce_sequencer   global route    n/a        n/a        n/a        50.6% >100   n/a                  r16_races_result_rate_views
+T2   rce_sequencer   global route    n/a        n/a        n/a        35.1% >100   n/a                  r16_races_result_rate_views
+T3   rce_sequencer   global route    n/a        n/a        n/a        36.3% >100   n/a                  r16_races_result_rate_views
+R27  rce_slice       routed, GDS     +2.3       0          +4.7                    0          7,091     r16_races_result_rate_views
+R27  rce_sequencer   routed, GDS     -121.8     -73.6      +8.2       36.3% >100   0          24,782    r16_races_result_rate_views
+R27  rce_top         routed, GDS     -144.7     -3.3       +10.8      0            0          840       r16_races_result_rate_views
+R27  all             flat timing     -125.6     see rec.   +8.2       n/a          n/a                  r16_races_result_rate_views
+R27  rce_sequencer   sign-off        -100.2     -28.5      +6.7       n/a          see rec.             r16_races_result_rate_views
+R27  rce_top         sign-off        -86.3      see rec.   +11.1      n/a          see rec.             r16_races_result_rate_views
+R27  rce_slice       whole sign-off  see rec.   see rec.   see rec.   n/a          see rec.             r16_races_result_rate_views
 ===  ==============  ==============  =========  =========  =========  ===========  =========  ========  ======================
