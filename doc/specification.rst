@@ -357,7 +357,7 @@ every slice's inner edge faces the sequencer. The sensor bay holds
 td_sensor at mid-height with its 6 um halo, the APB block, the sensor
 interface and the alarm synchronizer. The south channel carries the handler
 port buffers and the north channel the result port buffers, the clock trunk
-and the raw alarm. The outline fixed at RTL freeze is given in the
+and the raw alarm. The outline is given in the
 following table. Every horizontal size is a whole number of 1.728 um steps,
 the common pitch of the sites and of the vertical tracks, so that abutting
 blocks stay on track.
@@ -394,9 +394,9 @@ that width (run R15) it came out at 62.5%, so it has one more step,
 105.408 um. The die is 5 x 166.32 = 831.6 um, rounded up to 832.9 um, and
 the sequencer takes what is left of it, 343.9 um, which keeps it under 62%
 and gives its crossbar room for wires (section 6.3). The partitions' placed utilization is checked against 62% in
-CI, and the routed figure is reported by the flow. At RTL freeze the
-routed slice stands at 59.3% and the routed sequencer at 59.2% (run R26),
-so the outline holds.
+CI, and the routed figure is reported by the flow. The routed slice
+stands at 59.3% and the routed sequencer at 59.4% (run R27), so the
+outline holds.
 
 6.2 Slice
 ---------
