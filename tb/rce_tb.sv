@@ -3310,6 +3310,26 @@ module rce_tb;
     end
   endtask
 
+  // Each test runs in a process of its own, started once the bench has
+  // reset the design; the main process ends the run when the test is done.
+  // Separate processes keep each test's code apart in the compiled bench.
+  // Sign-off takes twelve runs at most, so the result rate runs behind
+  // backpressure and the re-ARM and DISARM races behind commands. Each can
+  // also be run alone by its own name.
+  bit bench_started = 1'b0;
+  bit test_ended    = 1'b0;
+  bit first_done    = 1'b0;
+  bit second_done   = 1'b0;
+
+  function automatic bit known_test(string name);
+    case (name)
+      "workload", "order", "random", "backpressure", "result_rate", "errors", "commands",
+      "reset_core", "reset_apb", "reset_min", "reset_sweep", "sensor", "stale_arm",
+      "disarm_race": return 1'b1;
+      default: return 1'b0;
+    endcase
+  endfunction
+
   initial begin : main
     #0.001;
     if (test_name == "reset_min") begin
@@ -3320,33 +3340,12 @@ module rce_tb;
       power_on_reset();
       arm_assertions();
     end
-    // Sign-off takes twelve runs at most, so the result rate runs behind
-    // backpressure and the re-ARM and DISARM races behind commands. Each
-    // can also be run alone by its own name.
-    case (test_name)
-      "workload":     test_workload();
-      "order":        test_order();
-      "random":       test_random();
-      "backpressure": begin
-        test_backpressure();
-        test_result_rate();
-      end
-      "result_rate":  test_result_rate();
-      "errors":       test_errors();
-      "commands":     begin
-        test_commands();
-        test_stale_arm();
-        test_disarm_race();
-      end
-      "reset_core":   test_reset_core();
-      "reset_apb":    test_reset_apb();
-      "reset_min":    test_reset_min();
-      "reset_sweep":  test_reset_sweep();
-      "sensor":       test_sensor();
-      "stale_arm":    test_stale_arm();
-      "disarm_race":  test_disarm_race();
-      default:        fail($sformatf("unknown test %s", test_name));
-    endcase
+    if (!known_test(test_name)) begin
+      fail($sformatf("unknown test %s", test_name));
+      test_ended = 1'b1;
+    end
+    bench_started = 1'b1;
+    wait (test_ended);
     wait_cycles(20);
     if (expected_total() != 0 || queued_total() != 0) begin
       fail("traffic left over at the end");
@@ -3354,6 +3353,130 @@ module rce_tb;
     $display("test %s: %0d clk cycles, %0d results, longest APB wait %0d pclk cycles", test_name, cycle,
              results_done, apb_waits_max);
     finish_run();
+  end
+
+  initial begin : run_workload
+    wait (bench_started);
+    if (test_name == "workload") begin
+      test_workload();
+      test_ended = 1'b1;
+    end
+  end
+
+  initial begin : run_order
+    wait (bench_started);
+    if (test_name == "order") begin
+      test_order();
+      test_ended = 1'b1;
+    end
+  end
+
+  initial begin : run_random
+    wait (bench_started);
+    if (test_name == "random") begin
+      test_random();
+      test_ended = 1'b1;
+    end
+  end
+
+  initial begin : run_backpressure
+    wait (bench_started);
+    if (test_name == "backpressure") begin
+      test_backpressure();
+      first_done = 1'b1;
+    end
+  end
+
+  initial begin : run_result_rate
+    wait (bench_started);
+    if (test_name == "result_rate" || test_name == "backpressure") begin
+      if (test_name == "backpressure") begin
+        wait (first_done);
+      end
+      test_result_rate();
+      test_ended = 1'b1;
+    end
+  end
+
+  initial begin : run_errors
+    wait (bench_started);
+    if (test_name == "errors") begin
+      test_errors();
+      test_ended = 1'b1;
+    end
+  end
+
+  initial begin : run_commands
+    wait (bench_started);
+    if (test_name == "commands") begin
+      test_commands();
+      first_done = 1'b1;
+    end
+  end
+
+  initial begin : run_stale_arm
+    wait (bench_started);
+    if (test_name == "stale_arm" || test_name == "commands") begin
+      if (test_name == "commands") begin
+        wait (first_done);
+      end
+      test_stale_arm();
+      second_done = 1'b1;
+      if (test_name == "stale_arm") begin
+        test_ended = 1'b1;
+      end
+    end
+  end
+
+  initial begin : run_disarm_race
+    wait (bench_started);
+    if (test_name == "disarm_race" || test_name == "commands") begin
+      if (test_name == "commands") begin
+        wait (second_done);
+      end
+      test_disarm_race();
+      test_ended = 1'b1;
+    end
+  end
+
+  initial begin : run_reset_core
+    wait (bench_started);
+    if (test_name == "reset_core") begin
+      test_reset_core();
+      test_ended = 1'b1;
+    end
+  end
+
+  initial begin : run_reset_apb
+    wait (bench_started);
+    if (test_name == "reset_apb") begin
+      test_reset_apb();
+      test_ended = 1'b1;
+    end
+  end
+
+  initial begin : run_reset_min
+    wait (bench_started);
+    if (test_name == "reset_min") begin
+      test_reset_min();
+      test_ended = 1'b1;
+    end
+  end
+
+  initial begin : run_reset_sweep
+    wait (bench_started);
+    if (test_name == "reset_sweep") begin
+      test_reset_sweep();
+      test_ended = 1'b1;
+    end
+  end
+
+  initial begin : run_sensor
+    wait (bench_started);
+    if (test_name == "sensor") begin
+      test_sensor();
+      test_ended = 1'b1;
+    end
   end
 
 endmodule
