@@ -20,6 +20,8 @@ synthesis_version = $(shell gatesyn --version 2>&1)
 # $(call layout,SCRIPT) with the FLOW_* variables of the stage in the
 # environment. The router takes OpenROAD's Tcl.
 LAYOUT_HOOKS := tools/layout_hooks.tcl
+# Hooks of the reroute stage alone, so that the other stages keep their stamps
+LAYOUT_ECO_HOOKS := tools/layout_eco_hooks.tcl
 layout = FLOW_HOOKS=$(LAYOUT_HOOKS) laypnr -exit $(1)
 layout_version = $(shell laypnr --version 2>&1)
 
