@@ -73,6 +73,7 @@ FLOW_PLACE      := $(FLOW_COMMON) flow/lib/stage_place.tcl flow/lib/scan.tcl flo
 FLOW_CTS        := $(FLOW_COMMON) flow/lib/stage_cts.tcl flow/lib/clock_gates.tcl flow/lib/partition.tcl
 FLOW_ROUTE      := $(FLOW_COMMON) flow/lib/stage_route.tcl flow/lib/partition.tcl
 FLOW_ECO        := $(FLOW_COMMON) flow/lib/stage_eco.tcl flow/lib/vt_swap.tcl flow/lib/partition.tcl
+FLOW_REROUTE    := flow/lib/stage_reroute.tcl $(LAYOUT_ECO_HOOKS)
 FLOW_FINISH     := $(FLOW_COMMON) flow/lib/stage_finish.tcl flow/lib/partition.tcl
 FLOW_ABSTRACT   := $(FLOW_COMMON) flow/lib/stage_abstract.tcl flow/lib/partition.tcl
 
@@ -197,12 +198,21 @@ $$($(1)_DIR)/$(1).routed.odb: $$($(1)_DIR)/route.stamp
 # changed
 $$($(1)_DIR)/eco.stamp: $$($(1)_DIR)/$(1).routed.odb flow-force
 	$$(call content_stamp,$$@,$$< $$(FLOW_ECO) flow/$(1)/setup.tcl flow/$(1)/clock.tcl \
+	  $$(if $$(wildcard flow/$(1)/reroute.tcl),flow/$(1)/reroute.tcl $$(FLOW_REROUTE)) \
 	  constraints/$(1).func.sdc $$($(1)_SDC) $(if $(filter rce_top,$(1)),$$(TOP_BLOCK_VIEWS)),$$(layout_version))
 
 $$($(1)_DIR)/$(1).eco.odb: $$($(1)_DIR)/eco.stamp
 	@rm -f $$@
 	$$(call run_stage,$$($(1)_DIR)/logs/eco.log,FLOW_LEVEL=$(1) FLOW_BUILD=$$($(1)_DIR) FLOW_THREADS=$$(FLOW_THREADS) $$(call layout,flow/lib/stage_eco.tcl))
 	@grep -E "^eco:" $$($(1)_DIR)/logs/eco.log || true
+	@if [ -f flow/$(1)/reroute.tcl ]; then \
+	  mv $$@ $$($(1)_DIR)/$(1).eco_repaired.odb; \
+	  echo "reroute: $$($(1)_DIR)"; \
+	  FLOW_LEVEL=$(1) FLOW_BUILD=$$($(1)_DIR) FLOW_THREADS=$$(FLOW_THREADS) FLOW_ECO_HOOKS=$$(LAYOUT_ECO_HOOKS) \
+	    $$(call layout,flow/lib/stage_reroute.tcl) > $$($(1)_DIR)/logs/reroute.log 2>&1 || \
+	    { tail -n 40 $$($(1)_DIR)/logs/reroute.log; echo "failed, see $$($(1)_DIR)/logs/reroute.log"; rm -f $$@; exit 1; }; \
+	  grep -E "^reroute:" $$($(1)_DIR)/logs/reroute.log; \
+	fi
 
 # Fill, final database, DEF and netlist, parasitics of each corner and the
 # final report
