@@ -1,10 +1,10 @@
 # ============================================================================
-# layout_eco_hooks.tcl Steps of the reroute stage that use laypnr's own commands
+# layout_eco_hooks.tcl Routing steps that use laypnr's own commands
 # ============================================================================
 
-# Sourced by flow/lib/stage_reroute.tcl beside layout_hooks.tcl, and kept in
-# a file of its own, so that the stages that do not read it keep their
-# content stamps.
+# Sourced by flow/lib/stage_route.tcl and flow/lib/stage_reroute.tcl beside
+# layout_hooks.tcl, and kept in a file of its own, so that the stages that
+# do not read it keep their content stamps.
 
 # Asks the routers to keep a net within a length; such nets are routed
 # first and give way last.
