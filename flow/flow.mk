@@ -71,7 +71,7 @@ FLOW_FLOORPLAN  := $(FLOW_COMMON) flow/lib/stage_floorplan.tcl flow/lib/partitio
                    flow/lib/pins.tcl flow/lib/power_grid.tcl flow/lib/scan.tcl
 FLOW_PLACE      := $(FLOW_COMMON) flow/lib/stage_place.tcl flow/lib/scan.tcl flow/lib/partition.tcl
 FLOW_CTS        := $(FLOW_COMMON) flow/lib/stage_cts.tcl flow/lib/clock_gates.tcl flow/lib/partition.tcl
-FLOW_ROUTE      := $(FLOW_COMMON) flow/lib/stage_route.tcl flow/lib/partition.tcl
+FLOW_ROUTE      := $(FLOW_COMMON) flow/lib/stage_route.tcl flow/lib/partition.tcl $(LAYOUT_ECO_HOOKS)
 FLOW_ECO        := $(FLOW_COMMON) flow/lib/stage_eco.tcl flow/lib/vt_swap.tcl flow/lib/partition.tcl
 FLOW_REROUTE    := flow/lib/stage_reroute.tcl $(LAYOUT_ECO_HOOKS)
 FLOW_FINISH     := $(FLOW_COMMON) flow/lib/stage_finish.tcl flow/lib/partition.tcl
@@ -191,7 +191,8 @@ $$($(1)_DIR)/route.stamp: $$($(1)_DIR)/$(1).cts.odb flow-force
 
 $$($(1)_DIR)/$(1).routed.odb: $$($(1)_DIR)/route.stamp
 	@rm -f $$@
-	$$(call run_stage,$$($(1)_DIR)/logs/route.log,FLOW_LEVEL=$(1) FLOW_BUILD=$$($(1)_DIR) FLOW_THREADS=$$(FLOW_THREADS) $$(call layout,flow/lib/stage_route.tcl))
+	$$(call run_stage,$$($(1)_DIR)/logs/route.log,FLOW_LEVEL=$(1) FLOW_BUILD=$$($(1)_DIR) FLOW_THREADS=$$(FLOW_THREADS) \
+	  FLOW_ECO_HOOKS=$$(LAYOUT_ECO_HOOKS) $$(call layout,flow/lib/stage_route.tcl))
 	@grep -E "GRT-9010|GRT-9011|DRT-9910" $$($(1)_DIR)/logs/route.log | tail -n 3 || true
 
 # Timing repair on the extracted routes, and detailed route of what it

@@ -10,6 +10,10 @@ set database $build/$level.cts.odb
 set ::clock_tree_built 1
 source flow/lib/open_level.tcl
 source flow/$level/clock.tcl
+if {![info exists ::env(FLOW_ECO_HOOKS)] || ![file exists $::env(FLOW_ECO_HOOKS)]} {
+  error "stage_route: FLOW_ECO_HOOKS does not name the router's second hook file; run the stage through make"
+}
+source $::env(FLOW_ECO_HOOKS)
 
 set report $build/reports
 file mkdir $report
@@ -99,7 +103,7 @@ for {set round 1} {$round <= 3 && [route_violations $report/route_drc.rpt] > 0} 
 # let wires leave the tracks where the pins crowd.
 set left [route_violations $report/route_drc.rpt]
 if {$left > 0} {
-  set left [finish_route]
+  set left [mend_route_markers]
 }
 foreach seed {5 7 9 11} {
   if {$left == 0} break
@@ -107,7 +111,7 @@ foreach seed {5 7 9 11} {
   detailed_route -output_drc $report/route_drc.rpt -droute_end_iter 64 -verbose 1 \
     -or_seed $seed {*}[late_route_options] \
     -bottom_routing_layer $min_routing_layer -top_routing_layer $max_routing_layer
-  set left [finish_route]
+  set left [mend_route_markers]
 }
 puts "detailed route: $left violations left"
 
