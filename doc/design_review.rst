@@ -203,13 +203,15 @@ the sign-off command's bench group from commit ``810a2b2``. Model runs are
        R17). The sequencer's global route went from 64% of the partition
        over detailed capacity to 29% after the RAM groups, interleaved
        bundles and the outline (runs R15, R17).
-     - The sequencer misses setup at SS by 121.8 ps on extracted routes
-       and by 100.2 ps in sign-off (run R27; 62.7 ps on run R26, 110.4 ps
-       on run R25, 157.0 ps on run R22). Its clock gates are split by
-       place and its repair on extracted routes keeps rounds for any
-       gain; with the RTL of run R27 global routing closed only at a
-       placement density limit of 0.66, and detailed routing left detours
-       in the crowded part, up to 145 um on one result output's net. A register on its park write
+     - The sequencer misses setup at SS by 109.8 ps on extracted routes
+       and by 100.1 ps in sign-off (run R28; 100.2 ps on run R27, 62.7 ps
+       on run R26, 110.4 ps on run R25, 157.0 ps on run R22). Its clock
+       gates are split by place and its repair on extracted routes keeps
+       rounds for any gain; with the RTL of run R27 global routing closed
+       only at a placement density limit of 0.66, and detailed routing
+       left detours in the crowded part, up to 145 um on one result
+       output's net; a reroute stage routes the port nets among them
+       again (run R28). A register on its park write
        path left 41% of it over routing capacity (run R19) and was taken
        out. The demand was split by connection (run R22): horizontal
        overflow is four times the vertical, most of it along the south
@@ -226,7 +228,8 @@ the sign-off command's bench group from commit ``810a2b2``. Model runs are
        (run R20) the raw alarm's 800 ps maximum delay to the first
        synchronizer flop is met at SS with 433.2 ps to spare, and in flat
        timing with 485.6 ps (run R23), 542.8 ps (run R24), 333.6 ps
-       (run R25), 399.1 ps (run R26) and 332.8 ps (run R27).
+       (run R25), 399.1 ps (run R26) and 332.8 ps (run R27). In sign-off's
+       timing of the top it is met by 788.3 ps at SS (run R28).
      - none
    * - DR-10
      - ``make latency``: 11 edges at 16 lanes and 12 at 8, turnaround 3
@@ -244,12 +247,12 @@ the sign-off command's bench group from commit ``810a2b2``. Model runs are
        -140.7 ps). In run R25 the crossbar into u_slice1 meets setup at
        SS (-94.4 ps in run R24). In run R26 every path from one partition
        into another and every handler input meets setup and hold, and hold
-       is met at FF (+8.6 ps); so it is in run R27, with hold at SS
-       +13.7 ps and at FF +8.2 ps.
-     - Setup at SS misses by 125.6 ps at res_data[418], whose net inside
-       the sequencer takes a detour, and by 94.1 ps on res_ready into the
-       sequencer's drain, paths inside the sequencer (run R27; -50.3 ps on
-       run R26, -14.2 ps on run R25).
+       is met at FF (+8.6 ps); so it is in runs R27 and R28, with hold at
+       SS +13.7 ps and at FF +8.2 ps (run R28).
+     - Setup at SS misses by 95.5 ps on res_ready into the sequencer's
+       drain and by 95.1 ps into its rank judges, paths inside the
+       sequencer (run R28; -125.6 ps on run R27 at res_data[418], whose
+       net then took a detour, -50.3 ps on run R26, -14.2 ps on run R25).
    * - R2-1
      - Bench run errors passes (broken final packet, issued and parked).
      - none

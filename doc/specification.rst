@@ -395,7 +395,7 @@ that width (run R15) it came out at 62.5%, so it has one more step,
 the sequencer takes what is left of it, 343.9 um, which keeps it under 62%
 and gives its crossbar room for wires (section 6.3). The partitions' placed utilization is checked against 62% in
 CI, and the routed figure is reported by the flow. The routed slice
-stands at 59.3% and the routed sequencer at 59.4% (run R27), so the
+stands at 59.3% and the routed sequencer at 59.4% (run R28), so the
 outline holds.
 
 6.2 Slice

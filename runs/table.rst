@@ -15,7 +15,8 @@ tree. Overflow is from global route, in tracks over the capacity with 30%
 of each layer held back, or as the share of the die over 100%. DRC is the
 router's violation count. Runs named T are trials of the record beside
 them: those of r15 were signed off alone for slack, those of r16 were
-taken to global route.
+taken to global route, and those of r17 ran the reroute stage on a copy of
+the sequencer's ECO database (DRC is then the violations left).
 
 The file runs/signoff.csv is written by the sign-off command (``signoff
 run ... --record``) and holds the main figures of each level's last
@@ -90,4 +91,13 @@ R27  all             flat timing     -125.6     see rec.   +8.2       n/a       
 R27  rce_sequencer   sign-off        -100.2     -28.5      +6.7       n/a          see rec.             r16_races_result_rate_views
 R27  rce_top         sign-off        -86.3      see rec.   +11.1      n/a          see rec.             r16_races_result_rate_views
 R27  rce_slice       whole sign-off  see rec.   see rec.   see rec.   n/a          see rec.             r16_races_result_rate_views
+T1   rce_sequencer   reroute trial   n/a        n/a        n/a        n/a          44                   r17_reroute_testbench_build
+T2   rce_sequencer   reroute trial   n/a        n/a        n/a        n/a          17                   r17_reroute_testbench_build
+T3   rce_sequencer   reroute trial   -101.5     -67.7      +7.7       n/a          0                    r17_reroute_testbench_build
+R28  rce_sequencer   routed, GDS     -109.8     -73.2      +8.2       36.3% >100   0          24,782    r17_reroute_testbench_build
+R28  rce_top         routed, GDS     -112.1     -0.8       +11.4      0            0          833       r17_reroute_testbench_build
+R28  all             flat timing     -95.5      see rec.   +8.2       n/a          n/a                  r17_reroute_testbench_build
+R28  rce_slice       whole sign-off  +3.3       0          +6.8       n/a          see rec.             r17_reroute_testbench_build
+R28  rce_sequencer   sign-off        -100.1     -28.5      +6.7       n/a          see rec.             r17_reroute_testbench_build
+R28  rce_top         sign-off        -123.6     see rec.   +11.0      n/a          see rec.             r17_reroute_testbench_build
 ===  ==============  ==============  =========  =========  =========  ===========  =========  ========  ======================
