@@ -147,9 +147,11 @@ lines of each run are in ``runs/excerpts``.
   lines, 98.8% of branches), mutants (27 of 30, one set aside, and 18 of
   20 in control logic), gate-level (24 of 24), power (85.2 mW at TT),
   grid, routing and the rest (``rce_sequencer_r28_groups.txt``).
-* Sequencer, LVS and IR drop: LVS passes (7 of 7, in 8 minutes); the IR
-  drop group, behind the power and activity groups it needs, had no verdict
-  when this record was written.
+* Sequencer, LVS and IR drop: LVS passes (7 of 7, in 8 minutes), and IR
+  drop passes: 0.41% for VDD (2.85 mV at a clock buffer at (138.8, 72.6)
+  um) and 0.40% for VSS, against 0.5% (R26: 0.550% and 0.579%, at clock and
+  repair buffers of the split clock gates in the top row). The pending
+  rows of R26's figures were removed.
 * Sequencer, DRC: not run; its heavy groups went to the top's LVS first.
 * Sequencer, the clock and constraint audit: run on R27's layout, whose
   netlist R28 keeps; after 2 h its audit of mode func at SS had traced
