@@ -221,7 +221,7 @@ the sign-off command's bench group from commit ``810a2b2``. Model runs are
    * - DR-8
      - First synthesis counts in run R01. The outline follows
        the measured areas (specification, section on the strip). The
-       sequencer's 111,663 cells pass the size check (run R27).
+       sequencer's 111,663 cells pass the size check (runs R27 and R28).
      - none
    * - DR-9
      - Bench run sensor gives 2 edges from alarm to pin. On the routed top

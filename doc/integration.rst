@@ -56,7 +56,9 @@ on a 40 um pitch for each rail. VDD_SNS and VSS_SNS belong to the sensor
 alone, at core voltage, and need a separate bump over the sensor bay,
 between the sequencer and slice 2. The sensor draws 2 mW. The static drop
 limit of 2% for each rail is shared out as 1.5% for the block's top and
-0.5% for each partition.
+0.5% for each partition. The partitions meet their share, but the block
+fed over its own M9 straps drops 2.25% on each rail at the centres of the
+inner slices (run R28), over its share; this is open (README, status).
 
 4 Clocks and resets
 ===================
