@@ -203,3 +203,7 @@ put back in place. In the main checkout's build folder an interrupted make
 then removed the sequencer's routed database; R28's later databases,
 views and reports of the sequencer stand, but its route, ECO and reroute
 stages run again at the next make, from its clock-tree database.
+
+A fresh clone at commit d9b8da4 with an empty build folder took the slice
+from synthesis to GDS with 4 threads in 3 min 46 s; its routed database and
+final DEF are equal byte for byte to those of the main checkout.
