@@ -19,7 +19,7 @@ SIGNOFF_J   ?= 8
 # the main figures
 SIGNOFF_FLAGS ?=
 
-.PHONY: all ci ci-signoff ci-flow signoff flow-results flat-timing flow-finish bench unit model-test signoff-quick $(addprefix signoff-quick-,$(LEVELS)) signoff-early flow-slack help
+.PHONY: all ci ci-signoff ci-flow signoff flow-results bump-sources bump-check flat-timing flow-finish bench unit model-test signoff-quick $(addprefix signoff-quick-,$(LEVELS)) signoff-early flow-slack help
 
 all: place
 
@@ -77,6 +77,18 @@ flat-timing:
 	  [ $$status -eq 0 ] || { echo "flat timing $$corner failed, see build/flat/$$corner.log"; failed=1; }; \
 	done; exit $$failed
 
+# Bump feed points of the top's supplies for the drop analysis, written
+# from its routed DEF into a committed file; bump-check fails when the
+# routed grid no longer matches that file.
+bump-sources: build/rce_top/rce_top.final.def
+	$(PYTHON) scripts/bump_sources.py $< > signoff/rce_top.bumps.toml
+
+bump-check: build/rce_top/rce_top.final.def
+	@$(PYTHON) scripts/bump_sources.py $< > build/rce_top/bumps.toml
+	@cmp -s build/rce_top/bumps.toml signoff/rce_top.bumps.toml || \
+	  { echo "bump-check: signoff/rce_top.bumps.toml does not match the routed grid; run make bump-sources"; exit 1; }
+	@echo "bump-check: the bump feed points match the routed grid"
+
 # Every level to GDS as far as it goes: a level whose routing is listed as
 # open in the pending list lets the others go on.
 flow-finish:
@@ -96,7 +108,7 @@ signoff:
 	  $(SIGNOFF) run signoff/$$level.toml -j $(SIGNOFF_J) $(SIGNOFF_FLAGS) > build/signoff-$$level.log 2>&1 || status=1; \
 	  tail -n 1 build/signoff-$$level.log; \
 	done; \
-	$(MAKE) -k flow-results flat-timing equivalence latency reset-check netlist scan-shift x-reset || status=1; \
+	$(MAKE) -k flow-results bump-check flat-timing equivalence latency reset-check netlist scan-shift x-reset || status=1; \
 	exit $$status
 
 # ----------------------------------------------------------------------------
@@ -121,7 +133,7 @@ ci-signoff:
 ci-flow:
 	$(MAKE) -j1 place check-floorplan flow-slack signoff-early FLOW_THREADS=6 SIGNOFF_J=2
 	$(MAKE) -j1 flow-finish FLOW_THREADS=6
-	$(MAKE) -j1 flow-results equivalence latency reset-check netlist scan-shift x-reset
+	$(MAKE) -j1 flow-results bump-check equivalence latency reset-check netlist scan-shift x-reset
 
 help:
 	@echo "targets: ci bench unit model model-test synth floorplan place abstract handoff pictures"

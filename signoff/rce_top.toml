@@ -2,7 +2,7 @@
 # rce_top.toml         Sign-off configuration of the combiner's top level
 # ============================================================================
 
-include = "signoff/rce_top.limits.toml"
+include = ["signoff/rce_top.limits.toml", "signoff/rce_top.bumps.toml"]
 design  = "designs/rce_top.json"
 
 # The coverage build of the testbench did not end within its one-hour
@@ -124,7 +124,11 @@ reason = "scan flops are swapped in after the floorplan and stitched after place
 # ----------------------------------------------------------------------------
 [power]
 macro_mw.td_sensor = 2.0
-# The sensor's own supply comes from its own bumps, one on each of its M9
-# straps in the sensor bay (flow/lib/power_grid.tcl, sensor grid)
+# The drop analysis of R28 drew no current in u_seq, so the sequencer's own
+# power on R28 (85.2 mW at TT, its power group) is given here.
+macro_mw.rce_sequencer = 85.2
+# VDD and VSS bumps: signoff/rce_top.bumps.toml, written by
+# scripts/bump_sources.py from the routed DEF# The sensor's own supply comes from its own bumps, one on each of its M9
+# straps in the sensor bay (flow/rce_top/power_grid.tcl, sensor grid)
 sources.VDD_SNS = [["M9", 583.58, 84.232], ["M9", 595.58, 84.232]]
 sources.VSS_SNS = [["M9", 589.58, 84.232], ["M9", 601.58, 84.232]]

@@ -157,5 +157,5 @@ tapcell -tapcell_master $tap_cell -endcap_master $tap_cell -distance 25 \
 # ----------------------------------------------------------------------------
 # Supply grid and pins
 # ----------------------------------------------------------------------------
-source flow/lib/power_grid.tcl
+source flow/rce_top/power_grid.tcl
 source flow/lib/pins.tcl
