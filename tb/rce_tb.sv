@@ -99,6 +99,7 @@ module rce_tb;
   real         pclk_phase   = 0.0;
   real         sns_phase    = 0.0;
   real         watchdog_ns  = 100000.0;
+  bit          pclk_running = 1'b1;
   logic [63:0] random_state = 64'h9E3779B97F4A7C15;
 
   function automatic logic [31:0] random32();
@@ -179,6 +180,7 @@ module rce_tb;
       begin
         #(pclk_phase);
         forever begin
+          wait (pclk_running);
           pclk = 1'b1;
           #(pclk_period / 2.0);
           pclk = 1'b0;
@@ -628,7 +630,10 @@ module rce_tb;
 
   // One process drives the bus for every caller. With start_now the setup
   // phase is driven at once instead of after the next edge, so that an
-  // access can open in the first cycle after a reset.
+  // access can open in the first cycle after a reset. A request made on the
+  // edge that ends the last access follows it back to back, as APB allows;
+  // any other request waits for the next edge, which keeps the distance
+  // that the race sweeps count from it.
   bit          request_write    = 1'b0;
   logic [11:0] request_addr     = '0;
   logic [31:0] request_wdata    = '0;
@@ -641,6 +646,7 @@ module rce_tb;
   int          response_waits   = 0;
   bit          response_aborted = 1'b0;
   logic        slverr_before    = 1'b0;
+  realtime     access_end       = -1.0;
 
   task automatic apb_transfer(input bit write, input logic [11:0] addr, input logic [31:0] wdata,
                               output logic [31:0] rdata, output bit slverr, output int waits,
@@ -669,7 +675,7 @@ module rce_tb;
       response_slverr  = 1'b0;
       response_waits   = 0;
       response_aborted = 1'b0;
-      if (!request_now) begin
+      if (!request_now && $realtime != access_end) begin
         @(posedge pclk);
       end
       apb_sel    <= 1'b1;
@@ -715,6 +721,7 @@ module rce_tb;
       end
       apb_sel    <= 1'b0;
       apb_enable <= 1'b0;
+      access_end = $realtime;
       response_count++;
     end
   end
@@ -1724,6 +1731,11 @@ module rce_tb;
     long_drop_cases();
     rank_range_cases();
     park_entry_cases();
+
+    // Parking during rank recovery
+    for (int delay = 20; delay <= 30; delay++) begin
+      park_beside_fixup(46, delay);
+    end
   endtask
 
   // ==========================================================================
@@ -1943,6 +1955,35 @@ module rce_tb;
     queue_packet(0, 44, 0, 2, DT_INT32, 0, 0, 0);
     wait_traffic(3000, "op 44 replayed from 31 entries");
     reg_expect(REG_PARK_USED, 32'h3F, 32'h0, "PARK_USED after op 44");
+    clear_errors();
+  endtask
+
+  // Rank 63 of op parks its first line, and rank 0 breaks on its second beat
+  // before its port has read the op's row, so the expected rank must be
+  // found again. The last line of rank 63 follows a swept number of cycles
+  // after the first and lands before, during or after that search. Rank 63
+  // must stay parked until rank 1, the new expected rank, has ended.
+  task automatic park_beside_fixup(int op, int delay);
+    logic [63:0] mask;
+    string       what;
+
+    what = $sformatf("rank 63 of op %0d parked, its last line %0d cycles after the first", op, delay);
+    mask = 64'h8000_0000_0000_0003;
+    arm_op(op, mask, 2, DT_FP32);
+    fill_contributions(mask, 2, DT_FP32, 0);
+    expect_sum(op, mask, 2, DT_FP32, 1'b1);
+    queue_beat(2, make_desc(op, 63, 0, 1'b0, DT_FP32), contrib[63][0], 0, 0);
+    queue_beat(2, make_desc(op, 63, 1, 1'b1, DT_FP32), contrib[63][1], delay, 0);
+    queue_beat(1, make_desc(op, 0, 0, 1'b0, DT_FP32), contrib[0][0], 20, 0);
+    queue_beat(1, make_desc(UNARMED_OP, 0, 0, 1'b1, DT_FP32), random_line(), 0, 0);
+    settle(500, what);
+    expect_errors(2, 32'h06, 32'h0, 32'h0, what);
+    reg_expect(REG_PARK_USED, 32'h3F, 32'h1, {what, ": PARK_USED"});
+    expect_op_status(op, '1, status_word(STATE_ARMED, 1'b1, 1, 2), {what, ": OP_STATUS"});
+
+    queue_packet(3, op, 1, 2, DT_FP32, 0, 0, 0);
+    wait_traffic(1000, what);
+    reg_expect(REG_PARK_USED, 32'h3F, 32'h0, {what, ": PARK_USED at the end"});
     clear_errors();
   endtask
 
@@ -2548,6 +2589,78 @@ module rce_tb;
     clear_errors();
     stale_behind_park(8, 9);
     stale_behind_result(16, 19);
+    for (int round = 0; round < 2; round++) begin
+      stale_in_every_entry(30, 32, round);
+    end
+  endtask
+
+  // Each port queue holds a final head, which waits for the closed result
+  // port, and seven stale packets of op stale behind it. Op first fills the
+  // result buffers, ops first + 1 to first + 4 then hold the drain job of
+  // each port, and ops first + 5 to first + 8 give the waiting heads. The
+  // held packets are one line shorter in round 1, which moves every stale
+  // packet one queue entry on, so that the two rounds put a stale packet in
+  // each of the eight entries of every port.
+  task automatic stale_in_every_entry(int stale, int first, int round);
+    logic [63:0] stale_mask;
+    int          held_lines;
+    int          rank;
+    string       what;
+
+    what       = $sformatf("stale packets in every queue entry, round %0d", round);
+    stale_mask = 64'h1FFF_FFFF;
+    held_lines = 8 - round;
+    res_hold_low = 1'b1;
+    arm_op(first, 64'h1, 8, DT_INT32);
+    plan_operation(first, 64'h1, 8, DT_INT32, 0, 0, 0, 0);
+    settle(300, what);
+
+    for (int p = 0; p < 4; p++) begin
+      arm_op(first + 1 + p, 64'h1, held_lines, DT_INT32);
+    end
+    for (int p = 0; p < 4; p++) begin
+      arm_op(first + 5 + p, 64'h1, 1, DT_INT32);
+    end
+    arm_op(stale, stale_mask, 1, DT_INT32);
+    rank = 1;
+    for (int p = 0; p < 4; p++) begin
+      plan_operation(first + 1 + p, 64'h1, held_lines, DT_INT32, 0, 0, p, 0);
+      plan_operation(first + 5 + p, 64'h1, 1, DT_INT32, 0, 0, p, 0);
+      for (int i = 0; i < 7; i++) begin
+        queue_beat(p, make_desc(stale, rank, 0, 1'b1, DT_INT32), random_line(), 0, 0);
+        rank++;
+      end
+    end
+    settle(500, what);
+
+    // Stale packets still queued
+    reg_expect(REG_ERR_COUNT, 32'hFFFF, 32'h0, {what, ": ERR_COUNT before the DISARM"});
+    reg_expect(REG_PARK_USED, 32'h3F, 32'h0, {what, ": PARK_USED before the DISARM"});
+    expect_op_status(stale, '1, status_word(STATE_ARMED, 1'b0, 0, 29),
+                     {what, ": OP_STATUS before the DISARM"});
+
+    disarm_op(stale);
+    wait_cycles(30);
+    arm_op(stale, 64'h1, 1, DT_INT32);
+    res_hold_low = 1'b0;
+    wait_results(2000, what);
+    wait_cycles(60);
+    expect_errors(28, 32'h1 << E_NOT_ARMED, err_last_word(E_NOT_ARMED, stale, 0, 0), 32'h7003F, what);
+    expect_op_status(stale, '1, status_word(STATE_ARMED, 1'b0, 0, 1),
+                     {what, ": OP_STATUS of the second arming"});
+    clear_errors();
+
+    // A packet here would move the queue entries of its port, so the first
+    // round ends with a DISARM and only the last completes the op
+    if (round == 0) begin
+      disarm_op(stale);
+      wait_cycles(30);
+    end else begin
+      plan_operation(stale, 64'h1, 1, DT_INT32, 0, 0, 3, 0);
+      wait_traffic(1000, {what, ", rank 0 of the second arming"});
+    end
+    reg_expect(REG_PARK_USED, 32'h3F, 32'h0, {what, ": PARK_USED"});
+    reg_expect(REG_ERR_COUNT, 32'hFFFF, 32'h0, {what, ": ERR_COUNT at the end"});
   endtask
 
   // Checks after the stale packet has passed the order check, then the
@@ -3210,6 +3323,48 @@ module rce_tb;
     reg_expect(REG_SNS_CONFIG, 32'hFF, 32'h3C, "SNS_CONFIG kept through sns_rst_n");
   endtask
 
+  // sns_rst_n while pclk is stopped. The sensor interface then sends enable
+  // 0 until the settings reach it again, which they cannot do before pclk
+  // runs. The sensor reports its first code a report period after it is
+  // enabled, so the code given during the stop must not show in that period.
+  task automatic sensor_reset_without_pclk();
+    logic [31:0] data;
+    real         limit;
+
+    // Sensor off and its interface reset, so that no code is pending
+    reg_write(REG_SNS_CONTROL, 32'h0);
+    #(8.0 * sns_period + 8.0 * pclk_period);
+    wait_off_edge(0.29);
+    sns_rst_n = 1'b0;
+    #(4.0 * sns_period + 1.3);
+    sns_rst_n = 1'b1;
+    #(8.0 * sns_period + 8.0 * pclk_period);
+
+    // Enabled during the next reset, which lasts until pclk has stopped
+    td_sensor_stim::code_value = 12'h6B9;
+    wait_off_edge(0.41);
+    sns_rst_n = 1'b0;
+    reg_write(REG_SNS_CONTROL, 32'h1);
+    #(8.0 * pclk_period);
+    pclk_running = 1'b0;
+    #(6.0 * sns_period);
+    sns_rst_n = 1'b1;
+    #(40.0 * sns_period);
+
+    pclk_running = 1'b1;
+    limit = $realtime + 16.0 * sns_period;
+    while ($realtime < limit) begin
+      reg_read(REG_SNS_CODE, data);
+      if (data[11:0] === 12'h6B9) begin
+        fail($sformatf("SNS_CODE shows code %h, reported while pclk was stopped after sns_rst_n",
+                       data[11:0]));
+        break;
+      end
+    end
+    sensor_code_check(12'h6B9, "pclk running again after sns_rst_n");
+    reg_expect(REG_SNS_CONTROL, 32'h1, 32'h1, "SNS_CONTROL kept through the stop of pclk");
+  endtask
+
   task automatic test_sensor();
     // Codes reach SNS_CODE only while the sensor is enabled
     td_sensor_stim::alarm_level = 1'b0;
@@ -3232,6 +3387,9 @@ module rce_tb;
     sensor_code_steady("sns_rst_n held");
     sns_rst_n = 1'b1;
     sensor_code_check(12'h0F1, "after a long sns_rst_n");
+
+    // sns_rst_n with pclk stopped
+    sensor_reset_without_pclk();
 
     // presetn disables the sensor again
     wait_off_edge(0.17);
