@@ -28,10 +28,11 @@ add_pdn_stripe -grid core -layer M8 -width 2.0 -spacing 1.0 -pitch 6.0 -offset 3
 add_pdn_stripe -grid core -layer M9 -width 2.0 -spacing 1.0 -pitch 40.0 -offset 13.45 -nets {VDD VDD VDD}
 add_pdn_stripe -grid core -layer M9 -width 2.0 -spacing 1.0 -pitch 40.0 -offset 33.45 -nets {VSS VSS VSS}
 
-# pdngen's default cut arrays between M6 and M7 and between M8 and M9 break
-# the kit's via spacing, hence the cut pitches.
+# pdngen's default cut arrays on V6 and V8 break the kit's via spacing, so
+# every connect through V6 or V8 gets a cut pitch. The stack from the rails
+# to M7 had none, and its V6 cuts stood 34 nm apart against 45 (R29).
 add_pdn_connect -grid core -layers {M1 M2}
-add_pdn_connect -grid core -layers {M2 M7}
+add_pdn_connect -grid core -layers {M2 M7} -cut_pitch 0.078
 add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
