@@ -14,7 +14,7 @@ rce_sequencer,synth_cells,109682
 rce_sequencer,wire_length_um,2.53849e+06
 rce_slice,bench_alarm_latency_edges,2
 rce_slice,bench_beats_per_cycle,4
-rce_slice,bench_cycles,2100
+rce_slice,bench_cycles,2102
 rce_slice,bench_lanes,16
 rce_slice,cell_area_um2,7090.75
 rce_slice,core_area_um2,15937.7
@@ -23,7 +23,7 @@ rce_slice,excepted_endpoints,0
 rce_slice,exceptions,4
 rce_slice,hold_slack_ns,0.006798
 rce_slice,period_ns,0.8
-rce_slice,power_mw,81.2834
+rce_slice,power_mw,82.2061
 rce_slice,setup_slack_ns,0.003265
 rce_slice,synth_cells,34674
 rce_slice,timed_endpoints,45118
