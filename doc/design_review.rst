@@ -229,7 +229,8 @@ the sign-off command's bench group from commit ``810a2b2``. Model runs are
        synchronizer flop is met at SS with 433.2 ps to spare, and in flat
        timing with 485.6 ps (run R23), 542.8 ps (run R24), 333.6 ps
        (run R25), 399.1 ps (run R26) and 332.8 ps (run R27). In sign-off's
-       timing of the top it is met by 788.3 ps at SS (run R28).
+       timing of the top it is met by 788.3 ps at SS (run R28) and by
+       789.4 ps (run R30).
      - none
    * - DR-10
      - ``make latency``: 11 edges at 16 lanes and 12 at 8, turnaround 3
@@ -247,12 +248,13 @@ the sign-off command's bench group from commit ``810a2b2``. Model runs are
        -140.7 ps). In run R25 the crossbar into u_slice1 meets setup at
        SS (-94.4 ps in run R24). In run R26 every path from one partition
        into another and every handler input meets setup and hold, and hold
-       is met at FF (+8.6 ps); so it is in runs R27 and R28, with hold at
-       SS +13.7 ps and at FF +8.2 ps (run R28).
-     - Setup at SS misses by 95.5 ps on res_ready into the sequencer's
-       drain and by 95.1 ps into its rank judges, paths inside the
-       sequencer (run R28; -125.6 ps on run R27 at res_data[418], whose
-       net then took a detour, -50.3 ps on run R26, -14.2 ps on run R25).
+       is met at FF (+8.6 ps); so it is in runs R27 to R30, with hold at
+       SS +13.7 ps and at FF +8.2 ps (run R30), and the least setup from
+       one partition's registers into another +89.4 ps (run R30).
+     - Setup at SS misses by 95.1 ps, on paths inside the sequencer into
+       its rank judges and from res_ready into its drain (run R30; -95.5 ps
+       on run R28, -125.6 ps on run R27 at res_data[418], whose net then
+       took a detour, -50.3 ps on run R26, -14.2 ps on run R25).
    * - R2-1
      - Bench run errors passes (broken final packet, issued and parked).
      - none

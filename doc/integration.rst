@@ -50,15 +50,18 @@ and out, 0.36 ns for the result port).
 3 Supplies
 ==========
 
-VDD and VSS are taken from the NIC's grid on M8 and M9. The block's grid
-ends on M7 to M9 straps at a 40 um pitch on M9, and the bumps are assumed
-on a 40 um pitch for each rail. VDD_SNS and VSS_SNS belong to the sensor
-alone, at core voltage, and need a separate bump over the sensor bay,
-between the sequencer and slice 2. The sensor draws 2 mW. The static drop
-limit of 2% for each rail is shared out as 1.5% for the block's top and
-0.5% for each partition. The partitions meet their share, but the block
-fed over its own M9 straps drops 2.25% on each rail at the centres of the
-inner slices (run R28), over its share; this is open (README, status).
+VDD and VSS are taken from bumps on a 40 um pitch for each rail, landing
+on the block's M9 straps: VDD columns at x = 16.45 + 40 n um and VSS
+columns 20 um east of them, in four rows 40 um apart centred on the
+block's height. Each column carries three 2 um M9 straps, and the block's
+pins are those straps. The bump plan is part of the drop analysis, so a
+different plan at the NIC's top must be analysed again. VDD_SNS and
+VSS_SNS belong to the sensor alone, at core voltage, and need a separate
+bump over the sensor bay, between the sequencer and slice 2. The sensor
+draws 2 mW. The static drop limit of 2% for each rail is shared out as
+1.5% for the block's top and 0.5% for each partition. Fed at those bumps,
+the block's top drops 1.15% on VDD and 1.25% on VSS (run R30), and each
+partition meets its share.
 
 4 Clocks and resets
 ===================

@@ -443,11 +443,23 @@ the top's tracks.
 
 Partitions route M1 to M6. Their grid has rails on M1 and M2, straps on M5
 and M6 at a 5.4 um pitch, and supply pins on the M6 straps. The top routes
-signals on M1 to M7 and has straps on M7 (10.8 um pitch), M8 (20 um) and M9
-(40 um), joined to the partitions' M6 pins. VDD and VSS are fed from bumps
-on a 40 um pitch for each rail. VDD_SNS and VSS_SNS have straps of their
-own on M6 to M9 over the sensor, down to its M5 supply pins, and are fed
-from their own bump.
+signals on M1 to M7, with M8 and M9 left to the supply. VDD and VSS are
+fed from bumps on a 40 um pitch for each rail, VDD columns at x = 16.45 +
+40 n um and VSS columns 20 um east of them, each bump a 16 um pad on M9.
+The top's straps are given in the following table.
+
+=====  =========  ==========  ===========================================
+Layer  Width      Pitch       Placement
+=====  =========  ==========  ===========================================
+M7     0.544 um   10.8 um     a VDD and VSS pair, over the partitions' M6
+                              pins
+M8     2.0 um     6.0 um      a VDD and VSS pair
+M9     2.0 um     40 um       three straps of one net under each bump
+                              column, 1 um apart
+=====  =========  ==========  ===========================================
+
+VDD_SNS and VSS_SNS have straps of their own on M6 to M9 over the sensor,
+down to its M5 supply pins, and are fed from their own bump.
 
 The 2% static drop limit is shared out as 1.5% for the top and 0.5% for
 each partition, because the drops of the two levels add. The macro powers

@@ -100,4 +100,11 @@ R28  all             flat timing     -95.5      see rec.   +8.2       n/a       
 R28  rce_slice       whole sign-off  +3.3       0          +6.8       n/a          see rec.             r17_reroute_testbench_build
 R28  rce_sequencer   sign-off        -100.1     -28.5      +6.7       n/a          see rec.             r17_reroute_testbench_build
 R28  rce_top         sign-off        -123.6     see rec.   +11.0      n/a          see rec.             r17_reroute_testbench_build
+R29  rce_top         routed, GDS     -101.7     -1.1       +11.6      0            0          832       r18_top_grid_bumps
+R29  rce_top         sign-off        -112.5     see rec.   +11.4      n/a          see rec.             r18_top_grid_bumps
+R29  all             flat timing     -95.1      see rec.   +8.2       n/a          n/a                  r18_top_grid_bumps
+R30  rce_top         routed, GDS     -86.1      -3.0       -3.5       0            0          828       r18_top_grid_bumps
+R30  rce_top         sign-off        -86.4      see rec.   -8.2       n/a          see rec.             r18_top_grid_bumps
+R30  all             flat timing     -95.1      see rec.   +8.2       n/a          n/a                  r18_top_grid_bumps
+R30  rce_slice       whole sign-off  +3.3       0          +6.8       n/a          see rec.             r18_top_grid_bumps
 ===  ==============  ==============  =========  =========  =========  ===========  =========  ========  ======================

@@ -125,8 +125,9 @@ reason = "scan flops are swapped in after the floorplan and stitched after place
 [power]
 macro_mw.td_sensor = 2.0
 # The drop analysis of R28 drew no current in u_seq, so the sequencer's own
-# power on R28 (85.2 mW at TT, its power group) is given here.
-macro_mw.rce_sequencer = 85.2
+# power (88.4 mW at TT, its power group on R28's layout with the testbench
+# of commit 0ad924f) is given here.
+macro_mw.rce_sequencer = 88.4
 # VDD and VSS bumps: signoff/rce_top.bumps.toml, written by
 # scripts/bump_sources.py from the routed DEF# The sensor's own supply comes from its own bumps, one on each of its M9
 # straps in the sensor bay (flow/rce_top/power_grid.tcl, sensor grid)
