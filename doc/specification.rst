@@ -104,11 +104,7 @@ slice starts with 8 credits, spends one for each beat that it accepts and
 gets one back for each beat that leaves the queue (summed, parked or
 dropped). ``hN_ready`` is the station's register and is 1 while credits
 remain and ``port_open`` is 1. The credit loop of port 0 is 7 cycles, so
-the queue keeps a port at one beat per cycle. The entry under the write
-pointer is free unless the queue is full, and its registers take the
-port's bus in every cycle, so that the beat of the cycle that writes it is
-kept without waiting for the beat's valid. The entries' clock gates are
-therefore enabled from the queue's own registers alone.
+the queue keeps a port at one beat per cycle.
 
 3.2 Operation table
 -------------------
@@ -262,9 +258,13 @@ A boundary between two slices, and the sequencer's outputs toward the
 slices, give each side 0.50 ns of the 0.80 ns period as its input or
 output delay. Toward the sequencer the split is 0.60 ns outside the slice
 and 0.35 ns outside the sequencer. A slice drives those bundles straight
-from registers, while the sequencer's order check decodes the arriving
-beat's operation in the cycle of its arrival. The budgets are given in
-the following table.
+from registers, while the sequencer's queues gate their entry clocks with
+the arriving beat's valid, and a clock gate takes its clock about 100 ps
+ahead of the registers it feeds. A queue entry's gate feeds 531 flops, so
+the flow splits it into copies of at most 70 flops on SLVT cells, which
+take their clock 110 to 150 ps ahead of the mean arrival (run R26; 227 ps
+with one gate), and these enables are still the sequencer's worst paths.
+The budgets are given in the following table.
 
 ===================================  ===========  ===========  ===========================
 Item                                 Even (ns)    To the       Note

@@ -70,21 +70,6 @@ foreach {west east} $park_rams x $pair_x {
   create_blockage -soft -region [list [expr {$east_x - $keepout}] $ram_y $east_x $die_height]
 }
 
-# The RAMs block the lower layers, so the wires that run east and west
-# above the RAMs' lower edge have only M6, and those beside it crowd into a
-# band just below the row. Global route ran short of tracks there, under
-# both pairs of the east group (trial at a density limit of 0.72). A soft
-# blockage keeps global placement out of a band under each group, below
-# the RAMs' halo, which leaves the band's lower layers to the wires that
-# pass. Legalization may still put cells there.
-set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
-foreach group [list [lrange $park_rams 0 3] [lrange $park_rams 4 7]] {
-  set x0 [expr {[[[[ord::get_db_block] findInst [lindex $group 0]] getBBox] xMin] / double($dbu)}]
-  set x1 [expr {[[[[ord::get_db_block] findInst [lindex $group 3]] getBBox] xMax] / double($dbu)}]
-  set y1 [expr {$ram_y - $macro_halo}]
-  create_blockage -soft -region [list $x0 [expr {$y1 - $ram_band_height}] $x1 $y1]
-}
-
 # ----------------------------------------------------------------------------
 # Bitmap and tags
 # ----------------------------------------------------------------------------

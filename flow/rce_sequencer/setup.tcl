@@ -11,7 +11,7 @@ set outline_width      343.872
 set target_utilization 62
 # The placer's density limit spreads the logic so far that global routing
 # ends with no gcell edge short of tracks.
-set place_density      0.72
+set place_density      0.66
 
 # Park RAM row, bitmap and tag macros, and their keep-outs
 set park_master        fakeram_256x64
@@ -23,8 +23,6 @@ set ram_pin_keepout    4.0
 set ram_channel        10.8
 set ram_back_gap       2.16
 set middle_gap         60.0
-# Band under each RAM group that global placement leaves free
-set ram_band_height    3.0
 
 # The RAM row keeps at least this much from the side edges, where the port
 # queues stand.

@@ -45,19 +45,10 @@ module rce_port_queue
   logic [QUEUE_DEPTH-1:0][BEAT_W-1:0] entry_q;
   logic [QUEUE_DEPTH-1:0]             entry_clk;
 
-  // The entry under the write pointer is free unless the queue is full, so
-  // its clock runs whether a beat arrives or not: a free entry takes the
-  // port's bus every cycle and keeps the beat of the cycle that writes it.
-  // The enables then come from registers alone, and not from in_valid,
-  // which arrives late from the far edge and fanned out to every gate.
-  logic entry_free;
-
-  assign entry_free = count_q != COUNT_W'(QUEUE_DEPTH);
-
   for (genvar i = 0; i < QUEUE_DEPTH; i++) begin : g_entry
     rce_clock_gate u_gate (
       .clk         (clk),
-      .enable      (entry_free & write_select_q[i]),
+      .enable      (in_valid & write_select_q[i]),
       .test_enable (scan_en),
       .gated_clk   (entry_clk[i])
     );
