@@ -217,7 +217,11 @@ the sign-off command's bench group from commit ``810a2b2``. Model runs are
        overflow is four times the vertical, most of it along the south
        edge, where the east-edge bundles run 100 to 230 um west to the
        queues; regions and density caps made it worse, and no layout
-       change was kept.
+       change was kept. Ten layouts with the port queues' gate enables
+       taken from registers, at density limits of 0.66 to 0.72, with a
+       band under the RAM groups, port buffers kept at the pins or output
+       registers moved to them, did not route better than run R28
+       (record r19), and the change was taken back.
    * - DR-8
      - First synthesis counts in run R01. The outline follows
        the measured areas (specification, section on the strip). The
@@ -229,8 +233,8 @@ the sign-off command's bench group from commit ``810a2b2``. Model runs are
        synchronizer flop is met at SS with 433.2 ps to spare, and in flat
        timing with 485.6 ps (run R23), 542.8 ps (run R24), 333.6 ps
        (run R25), 399.1 ps (run R26) and 332.8 ps (run R27). In sign-off's
-       timing of the top it is met by 788.3 ps at SS (run R28) and by
-       789.4 ps (run R30).
+       timing of the top it is met by 788.3 ps at SS (run R28), by
+       789.4 ps (run R30) and by 778.3 ps (run R31).
      - none
    * - DR-10
      - ``make latency``: 11 edges at 16 lanes and 12 at 8, turnaround 3
@@ -250,11 +254,15 @@ the sign-off command's bench group from commit ``810a2b2``. Model runs are
        into another and every handler input meets setup and hold, and hold
        is met at FF (+8.6 ps); so it is in runs R27 to R30, with hold at
        SS +13.7 ps and at FF +8.2 ps (run R30), and the least setup from
-       one partition's registers into another +89.4 ps (run R30).
+       one partition's registers into another +89.4 ps (run R30; +92.5 ps
+       in run R31).
      - Setup at SS misses by 95.1 ps, on paths inside the sequencer into
-       its rank judges and from res_ready into its drain (run R30; -95.5 ps
-       on run R28, -125.6 ps on run R27 at res_data[418], whose net then
-       took a detour, -50.3 ps on run R26, -14.2 ps on run R25).
+       its rank judges and from res_ready into its drain (runs R30 and
+       R31; -95.5 ps on run R28, -125.6 ps on run R27 at res_data[418],
+       whose net then took a detour, -50.3 ps on run R26, -14.2 ps on run
+       R25). In run R31 the top's hold buffers at the handler inputs,
+       which sign-off's view-based timing needed, leave h3_valid and
+       h2_valid 2.1 and 0.5 ps short of setup at SS in flat timing.
    * - R2-1
      - Bench run errors passes (broken final packet, issued and parked).
      - none

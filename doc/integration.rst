@@ -60,8 +60,8 @@ VSS_SNS belong to the sensor alone, at core voltage, and need a separate
 bump over the sensor bay, between the sequencer and slice 2. The sensor
 draws 2 mW. The static drop limit of 2% for each rail is shared out as
 1.5% for the block's top and 0.5% for each partition. Fed at those bumps,
-the block's top drops 1.15% on VDD and 1.25% on VSS (run R30), and each
-partition meets its share.
+the block's top drops 1.15% on VDD and 1.25% on VSS (runs R30 and R31),
+and each partition meets its share.
 
 4 Clocks and resets
 ===================

@@ -15,8 +15,10 @@ tree. Overflow is from global route, in tracks over the capacity with 30%
 of each layer held back, or as the share of the die over 100%. DRC is the
 router's violation count. Runs named T are trials of the record beside
 them: those of r15 were signed off alone for slack, those of r16 were
-taken to global route, and those of r17 ran the reroute stage on a copy of
-the sequencer's ECO database (DRC is then the violations left).
+taken to global route, those of r17 ran the reroute stage on a copy of
+the sequencer's ECO database (DRC is then the violations left), and those
+of r19 were taken to global route (WNS after the clock tree) or, T5, to
+the end of the flow.
 
 The file runs/signoff.csv is written by the sign-off command (``signoff
 run ... --record``) and holds the main figures of each level's last
@@ -107,4 +109,17 @@ R30  rce_top         routed, GDS     -86.1      -3.0       -3.5       0         
 R30  rce_top         sign-off        -86.4      see rec.   -8.2       n/a          see rec.             r18_top_grid_bumps
 R30  all             flat timing     -95.1      see rec.   +8.2       n/a          n/a                  r18_top_grid_bumps
 R30  rce_slice       whole sign-off  +3.3       0          +6.8       n/a          see rec.             r18_top_grid_bumps
+T1   rce_sequencer   global route    -0.3       n/a        n/a        30.0% >100   n/a                  r19_queue_gates_top_hold
+T2   rce_sequencer   global route    +1.1       n/a        n/a        56.9% >100   n/a                  r19_queue_gates_top_hold
+T3   rce_sequencer   global route    +4.4       n/a        n/a        51.8% >100   n/a                  r19_queue_gates_top_hold
+T4   rce_sequencer   global route    -23.4      n/a        n/a        50% >100     n/a                  r19_queue_gates_top_hold
+T5   rce_sequencer   routed          -165.8     -76.8      +5.8       43% >100     0          24,937    r19_queue_gates_top_hold
+T6   rce_sequencer   global route    +1.2       n/a        n/a        49% >100     n/a                  r19_queue_gates_top_hold
+T7   rce_sequencer   global route    +1.8       n/a        n/a        53.0% >100   n/a                  r19_queue_gates_top_hold
+T8   rce_sequencer   global route    -41.9      n/a        n/a        69% >100     n/a                  r19_queue_gates_top_hold
+T9   rce_sequencer   global route    +5.1       n/a        n/a        50% >100     n/a                  r19_queue_gates_top_hold
+T10  rce_sequencer   global route    +1.5       n/a        n/a        50% >100     n/a                  r19_queue_gates_top_hold
+R31  rce_top         routed, GDS     -90.0      -3.4       +10.9      0            0          849       r19_queue_gates_top_hold
+R31  all             flat timing     -95.1      see rec.   +8.2       n/a          n/a                  r19_queue_gates_top_hold
+R31  rce_top         sign-off        -81.1      see rec.   +10.8      n/a          see rec.             r19_queue_gates_top_hold
 ===  ==============  ==============  =========  =========  =========  ===========  =========  ========  ======================
