@@ -63,10 +63,10 @@ top of them (T8, T9); T10 took the RTL change alone.
 
 Each trial ran the sequencer's flow from the synthesis of that RTL
 (111,136 cells, against 111,663 for R28), each in a folder of its own,
-with 4 or 6 threads; T5 ran with 6 threads and its clock-tree result was
-met exactly by a run with 8. T1 to T4 kept every port buffer at its pin
-by the router's own setting (``-keep_port_buffers``), as a cure for the
-slew at u_seq/west_beat[401]. Global route is given as the gcell edges
+with 4, 6 or 8 threads; T5 ran with 6 threads and its clock-tree result
+was met exactly by a run with 8. T1 to T4 kept every port buffer at its
+pin by a setting of the router's own, as a cure for the slew at
+u_seq/west_beat[401]. Global route is given as the gcell edges
 short of free tracks (the flow stops at global route when there are
 any), the share of the die over what detailed routing fills, the
 overflow in tracks against the adjusted capacity and the wire length.
@@ -142,7 +142,7 @@ and global route overflowed widely. At 0.72 with the band (T9) the first
 global route closed, but the repair on global routes found 3,545 failing
 endpoints and inserted 1,313 buffers for slew alone, mostly on the long
 wires into the moved registers, and global routing after the repair
-stopped with GRT-0232 (15 edges short, 50% of the die over). The step is
+stopped on congestion (15 edges short, 50% of the die over). The step is
 not in the tree.
 
 T10 is the new RTL alone, on R28's floorplan and settings (0.66, no band,
@@ -175,7 +175,7 @@ R31: the top's hold at the handler inputs
 The placement stage fixes a buffer in the channel under each handler pin
 of a slice and keeps the buffer and both of its nets from every repair,
 so hold at those pins rested on the buffer cell alone, and the flow's
-hold repair stopped with RSZ-0064 on R30. In sign-off's timing of R30
+hold repair left misses within its margin on R30. In sign-off's timing of R30
 the east slices take their clock earlier against the port budgets'
 reference register (u_alarm_sync.stage1_q at FF, 320.7 ps, against 261.2
 ps at u_slice3/clk). The clock stage now opens the net from each handler
