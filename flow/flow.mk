@@ -79,7 +79,8 @@ FLOW_ABSTRACT   := $(FLOW_COMMON) flow/lib/stage_abstract.tcl flow/lib/partition
 
 # Views of the top's blocks
 TOP_BLOCK_VIEWS := $(foreach level,$(FLOW_PARTITIONS),$(FLOW_BUILD)/$(level)/$(level).lef \
-                     $(foreach corner,$(FLOW_CORNERS),$(FLOW_BUILD)/$(level)/$(level).$(corner).lib)) \
+                     $(foreach corner,$(FLOW_CORNERS),$(FLOW_BUILD)/$(level)/$(level).$(corner).lib \
+                       $(FLOW_BUILD)/$(level)/$(level).$(corner).clock)) \
                    $(SENSOR_VIEWS)
 
 # ----------------------------------------------------------------------------
@@ -248,12 +249,12 @@ $$($(1)_DIR)/abstract.stamp: $$($(1)_DIR)/$(1).$$($(1)_VIEW_SOURCE).odb flow-for
 	  $$(FLOW_ABSTRACT) flow/$(1)/setup.tcl constraints/$(1).func.sdc $$($(1)_SDC) $(if $(filter rce_top,$(1)),$$(TOP_BLOCK_VIEWS)),$$(layout_version) $$(FLOW_CORNERS) $$($(1)_VIEW_SOURCE))
 
 $$($(1)_DIR)/$(1).lef: $$($(1)_DIR)/abstract.stamp
-	@rm -f $$@ $$(foreach corner,$$(FLOW_CORNERS),$$($(1)_DIR)/$(1).$$(corner).lib)
+	@rm -f $$@ $$(foreach corner,$$(FLOW_CORNERS),$$($(1)_DIR)/$(1).$$(corner).lib $$($(1)_DIR)/$(1).$$(corner).clock)
 	$$(call write_views,$(1),slow)
 	$$(call write_views,$(1),fast)
 	$$(call write_views,$(1),typical)
 
-$$(foreach corner,$$(FLOW_CORNERS),$$($(1)_DIR)/$(1).$$(corner).lib): $$($(1)_DIR)/$(1).lef
+$$(foreach corner,$$(FLOW_CORNERS),$$($(1)_DIR)/$(1).$$(corner).lib $$($(1)_DIR)/$(1).$$(corner).clock): $$($(1)_DIR)/$(1).lef
 
 # Constraints of each mode with the port budgets resolved, for the hand-off
 $$($(1)_DIR)/$(1).%.sdc: $$($(1)_DIR)/$(1).final.odb constraints/$(1).%.sdc flow/lib/stage_constraints.tcl
@@ -380,7 +381,8 @@ handoff: gds abstract constraints
 	@for level in $(FLOW_LEVELS); do \
 	  mkdir -p $(HANDOFF_DIR)/$$level; \
 	  cp $(FLOW_BUILD)/$$level/$$level.gds $(FLOW_BUILD)/$$level/$$level.lef $(FLOW_BUILD)/$$level/$$level.final.v \
-	    $(foreach corner,$(FLOW_CORNERS),$(FLOW_BUILD)/$$level/$$level.$(corner).lib $(FLOW_BUILD)/$$level/$$level.$(corner).spef) \
+	    $(foreach corner,$(FLOW_CORNERS),$(FLOW_BUILD)/$$level/$$level.$(corner).lib $(FLOW_BUILD)/$$level/$$level.$(corner).clock \
+	      $(FLOW_BUILD)/$$level/$$level.$(corner).spef) \
 	    $(foreach mode,$(FLOW_MODES),$(FLOW_BUILD)/$$level/$$level.$(mode).sdc) $(HANDOFF_DIR)/$$level || exit 1; \
 	done
 	@mkdir -p $(HANDOFF_DIR)/td_sensor

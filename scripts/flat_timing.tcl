@@ -50,6 +50,29 @@ read_sdc constraints/rce_top.func.sdc
 # Paths across partition edges, and the worst of each kind
 set out [open $report w]
 puts $out "corner $corner"
+
+# Mean clock arrival of the registers, midway between early and late, of
+# the whole design and of each level's own: the port budgets count from the
+# register nearest the first in flat timing, and from the top's own in the
+# top's view-based timing.
+set arrivals [::clock_arrival::sinks clk]
+if {[dict size $arrivals] != 1} {
+  puts "FAIL flat timing: no clock arrivals at the registers"
+  exit 1
+}
+set groups {}
+dict for {pin time} [lindex [dict values $arrivals] 0] {
+  set group [expr {[regexp {^(u_slice[0-9]|u_seq)/} [get_full_name $pin] -> instance] ? $instance : "top"}]
+  dict lappend groups all $time
+  dict lappend groups $group $time
+}
+foreach group [concat all top [dict keys [dict remove $groups all top]]] {
+  set times [dict get $groups $group]
+  set line [format "clock arrival %-8s %6d registers, mean %.1f ps" $group [llength $times] \
+    [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]]
+  puts $out $line
+  puts $line
+}
 close $out
 report_checks -path_delay max -group_path_count 10 -digits 1 >> $report
 report_checks -path_delay min -group_path_count 10 -digits 1 >> $report

@@ -28,6 +28,20 @@ read_sdc constraints/$level.$mode.sdc
 
 write_timing_model -library_name ${level}_$corner -cell_name $level $build/$level.$corner.lib
 
+# The registers' clock arrival behind the clk pin: how many there are and
+# their mean, midway between early and late, in ps. A view carries only the
+# earliest and latest arrival, so the top reads these to put its own
+# registers at the mean of the whole design, which its port budgets count
+# from in flat timing.
+set arrivals [::clock_arrival::sinks clk]
+if {[dict size $arrivals] != 1} {
+  error "abstract: no single corner of clock arrivals at the registers of $level"
+}
+set latencies [lindex [dict values $arrivals] 0]
+set file [open $build/$level.$corner.clock w]
+puts $file [format "registers %d mean_ps %.3f" [dict size $latencies] [::clock_arrival::mean $latencies]]
+close $file
+
 # The abstract's obstruction on each layer is the block's outline grown by
 # the shapes that reach past it: the M5 straps' via pads stand 23 nm beyond
 # the north and south edges. A wire from outside then met the obstruction
