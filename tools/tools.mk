@@ -24,6 +24,10 @@ LAYOUT_HOOKS := tools/layout_hooks.tcl
 LAYOUT_ECO_HOOKS := tools/layout_eco_hooks.tcl
 layout = FLOW_HOOKS=$(LAYOUT_HOOKS) laypnr -exit $(1)
 layout_version = $(shell laypnr --version 2>&1)
+# The router's summary lines of a routing log (overflow, tightest area,
+# detailed route result) and of a trial global route
+layout_route_summary      := GRT-9010|GRT-9011|DRT-9910
+layout_congestion_summary := GRT-9011|Total  
 
 # ----------------------------------------------------------------------------
 # Simulation and equivalence
