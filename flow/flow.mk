@@ -194,7 +194,7 @@ $$($(1)_DIR)/$(1).routed.odb: $$($(1)_DIR)/route.stamp
 	@rm -f $$@
 	$$(call run_stage,$$($(1)_DIR)/logs/route.log,FLOW_LEVEL=$(1) FLOW_BUILD=$$($(1)_DIR) FLOW_THREADS=$$(FLOW_THREADS) \
 	  FLOW_ECO_HOOKS=$$(LAYOUT_ECO_HOOKS) $$(call layout,flow/lib/stage_route.tcl))
-	@grep -E "GRT-9010|GRT-9011|DRT-9910" $$($(1)_DIR)/logs/route.log | tail -n 3 || true
+	@grep -E "$$(layout_route_summary)" $$($(1)_DIR)/logs/route.log | tail -n 3 || true
 
 # Timing repair on the extracted routes, and detailed route of what it
 # changed
@@ -280,7 +280,7 @@ doc/images/$(1).png: $$($(1)_DIR)/picture.stamp
 # Trial global route of the placed level, for congestion and slack
 $$($(1)_DIR)/reports/groute_congestion.rpt: $$($(1)_DIR)/$(1).placed.odb flow/lib/stage_congestion.tcl
 	$$(call run_stage,$$($(1)_DIR)/logs/congestion.log,FLOW_LEVEL=$(1) FLOW_BUILD=$$($(1)_DIR) FLOW_THREADS=$$(FLOW_THREADS) $$(call layout,flow/lib/stage_congestion.tcl))
-	@grep -E "GRT-9011|Total  " $$($(1)_DIR)/logs/congestion.log | tail -n 2
+	@grep -E "$$(layout_congestion_summary)" $$($(1)_DIR)/logs/congestion.log | tail -n 2
 
 # Logic netlist of the placed level
 $$($(1)_DIR)/$(1).placed.v: $$($(1)_DIR)/$(1).placed.odb flow/lib/stage_netlist.tcl

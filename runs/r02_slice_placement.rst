@@ -31,8 +31,8 @@ The global route's own report reads as follows.
   M2   223373  124686  55.82%   3 / 0 / 4684
   M4   272011  201900  74.22%   3 / 0 / 6667
   M6   211584  162048  76.59%   2 / 0 / 5243
-  [INFO GRT-9011] Tightest area (80.9, 74.1) (83.2, 76.4) um: 116% of what
-  detailed routing can fill; 11.4% of the die is above 100%.
+  Tightest area (80.9, 74.1) to (83.2, 76.4) um, at 116% of what
+  detailed routing can fill; 11.4% of the die above 100%.
 
 No gcell edge is short of raw tracks: the overflow is against the capacity
 less the 30% reserve, and it sits on M2, M4 and M6, the layers of the

@@ -7,7 +7,7 @@ Sequencer Global Route, Two Outlines (R12)
 ==========================================
 
 The sequencer of R09 was taken through the clock tree and global route.
-Global route stops with overflow (GRT-0116), so detailed routing was not
+Global route stops on overflow, so detailed routing was not
 started. The figures are given in the following table, from the global
 route run again with congestion allowed.
 
@@ -23,9 +23,9 @@ Tightest spot                     379%              167%
 
 ::
 
-  [WARNING GRT-1285] 8368 nets must cross the edge of the area from
-  (140.8, 0.0) to (232.6, 140.4) um, but at these settings the router
-  counts 6712 tracks across it, so the route can't finish.
+  The router warned that 8,368 nets must cross the edge of the area from
+  (140.8, 0.0) to (232.6, 140.4) um, where it counts 6,712 tracks at
+  these settings, so that the route cannot finish.
 
 At 62% the clock tree gave 322 to 337 ps of latency over 33,011 sinks,
 and hold repair added 28,170 buffers (8% of the area).

@@ -52,10 +52,9 @@ routed without violations, had 11.6%).
 
 ::
 
-  [WARNING GRT-9012] 22% of the die asks for more than detailed routing
-  can fill, up to 134% near (291.8, 123.1) um. With 665 tracks over 115%
-  and 0 gcell edges short of free tracks (0.0 tracks a crowded gcell),
-  most such dies close.
+  22% of the die asks for more than detailed routing can fill, up to
+  134% near (291.8, 123.1) um; 665 tracks are over 115%, and no gcell
+  edge is short of free tracks.
 
 The slice was taken to GDS on the new outline at 103.68 um with the
 interleaved pins. Detailed routing first left 647 violations on M4 along

@@ -40,7 +40,7 @@ wires leave the tracks (8, then 7). Ripping up the nets of each violation
 and routing them again made it worse (15 to 38), and a band of 50% density
 along the side edges or start places near each side's edge made global
 route worse, so none of these are used. Extraction refuses a layout with
-shorts (RCX-0577).
+shorts.
 
 The hold buffers were the cause. The clock tree and routing had added
 45,926 of them (3,758 um2, 17% of the cells), nearly all on the scan path

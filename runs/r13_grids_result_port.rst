@@ -102,7 +102,7 @@ row, and the placer leaves the output multiplexers and bank registers by
 the result queue in the middle, up to 150 um from their pins. Two trials
 moved each output's cone under its pin before legalization (the second with
 the bank registers' hold multiplexers and the scan chains stitched again).
-Both failed global routing (GRT-0116, 32% and 30% of the die over
+Both failed global routing (overflow, 32% and 30% of the die over
 capacity against 26.5%), and neither is kept. A pin plan that gathers the
 result pins where rows reach the north edge is the remaining cure.
 

@@ -92,9 +92,9 @@ after eight rounds).
 
 The router's own timing did not foretell sign-off's. On R25 it read the
 command outputs about 50 ps worse than sign-off (-105.2 ps at worst
-against -52.1 ps) and the clock gates about 12 ps better. Its sign-off aim
-(``set_signoff_aim`` at its defaults) read every path 100 to 450 ps worse
-and was not used.
+against -52.1 ps) and the clock gates about 12 ps better. Its own setting
+that aims at sign-off's timing, at its defaults, read every path 100 to 450
+ps worse and was not used.
 
 Equivalence
 ===========
