@@ -234,7 +234,8 @@ the sign-off command's bench group from commit ``810a2b2``. Model runs are
        timing with 485.6 ps (run R23), 542.8 ps (run R24), 333.6 ps
        (run R25), 399.1 ps (run R26) and 332.8 ps (run R27). In sign-off's
        timing of the top it is met by 788.3 ps at SS (run R28), by
-       789.4 ps (run R30) and by 778.3 ps (run R31).
+       789.4 ps (run R30), by 778.3 ps (run R31) and, in the top's
+       own timing with the views, by 778.5 ps (run R32).
      - none
    * - DR-10
      - ``make latency``: 11 edges at 16 lanes and 12 at 8, turnaround 3
@@ -255,14 +256,16 @@ the sign-off command's bench group from commit ``810a2b2``. Model runs are
        is met at FF (+8.6 ps); so it is in runs R27 to R30, with hold at
        SS +13.7 ps and at FF +8.2 ps (run R30), and the least setup from
        one partition's registers into another +89.4 ps (run R30; +92.5 ps
-       in run R31).
+       in run R31, +97.4 ps in run R32). In run R32 the top's own
+       registers, from which the view-based timing counts the port
+       budgets, stand at the design's mean clock arrival (8.9 ps after it
+       at SS), and the handler inputs meet setup at SS (+16.9 ps) and hold
+       at FF (+11.3 ps) in flat timing as in sign-off's.
      - Setup at SS misses by 95.1 ps, on paths inside the sequencer into
-       its rank judges and from res_ready into its drain (runs R30 and
-       R31; -95.5 ps on run R28, -125.6 ps on run R27 at res_data[418],
-       whose net then took a detour, -50.3 ps on run R26, -14.2 ps on run
-       R25). In run R31 the top's hold buffers at the handler inputs,
-       which sign-off's view-based timing needed, leave h3_valid and
-       h2_valid 2.1 and 0.5 ps short of setup at SS in flat timing.
+       its rank judges and from res_ready into its drain (runs R30 to R32,
+       res_ready -92.0 ps on run R32; -95.5 ps on run R28, -125.6 ps on
+       run R27 at res_data[418], whose net then took a detour, -50.3 ps
+       on run R26, -14.2 ps on run R25).
    * - R2-1
      - Bench run errors passes (broken final packet, issued and parked).
      - none

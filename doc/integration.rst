@@ -31,6 +31,18 @@ constraints of each mode of every level, with the sensor's views, in
 ``build/handoff``. Its constraints hold the port delays as numbers, measured
 against each level's mean clock arrival at SS.
 
+Beside each Liberty view, ``LEVEL.CORNER.clock`` gives the count of the
+level's rising-edge clk registers and their mean clock arrival behind its
+clk pin, midway between early and late, in ps. A view carries only the
+earliest and latest arrival, and timing that reads a partition as a view
+does not see its registers, so the mean clock arrival, from which the port
+budgets count, is then taken over the registers outside the views alone.
+The block's clock stage puts its top's own registers at the mean of the
+whole design, so that the block's budgets stand where flat timing puts them
+(8.9 ps after the design's mean at SS and 3.0 ps at FF, run R32); for the
+top, the file gives those registers. A NIC top that reads the block as a
+view and counts its own budgets from mean arrivals needs the same care.
+
 The sensor's abstract blocks M1 to M5 over its whole outline. M4 and M5 are
 open only over each signal pin on its north edge, by 48 nm on either side of
 the pin and 80 nm down from the edge, which is what a via from M5 onto the

@@ -18,7 +18,8 @@ them: those of r15 were signed off alone for slack, those of r16 were
 taken to global route, those of r17 ran the reroute stage on a copy of
 the sequencer's ECO database (DRC is then the violations left), and those
 of r19 were taken to global route (WNS after the clock tree) or, T5, to
-the end of the flow.
+the end of the flow; T1 of r20 ran the sequencer's ECO, reroute and
+finish stages on R28, and T2 its stages from global route on.
 
 The file runs/signoff.csv is written by the sign-off command (``signoff
 run ... --record``) and holds the main figures of each level's last
@@ -122,4 +123,9 @@ T10  rce_sequencer   global route    +1.5       n/a        n/a        50% >100  
 R31  rce_top         routed, GDS     -90.0      -3.4       +10.9      0            0          849       r19_queue_gates_top_hold
 R31  all             flat timing     -95.1      see rec.   +8.2       n/a          n/a                  r19_queue_gates_top_hold
 R31  rce_top         sign-off        -81.1      see rec.   +10.8      n/a          see rec.             r19_queue_gates_top_hold
+R32  rce_top         routed, GDS     -100.0     -1.3       +11.1      0            0          837       r20_top_reference_registers
+R32  all             flat timing     -95.1      see rec.   +8.2       n/a          n/a                  r20_top_reference_registers
+R32  rce_top         sign-off        -109.3     see rec.   +10.7      n/a          see rec.             r20_top_reference_registers
+T1   rce_sequencer   ECO, routed     -145.6     -73.6      +8.2       n/a          0          24,784    r20_top_reference_registers
+T2   rce_sequencer   routed          -110.5     -60.0      +4.5       36.3% >100   0          24,786    r20_top_reference_registers
 ===  ==============  ==============  =========  =========  =========  ===========  =========  ========  ======================
